@@ -133,3 +133,71 @@ The map and baseline words of a column group are prefetched, since their address
      - ``gate_settle_ext`` output register
 
 Ten edges leave two of the twelve allowed cycles for retiming. The weight update is not on this path.
+
+Line sequence
+-------------
+
+The sequence of lines, strobes and conversions is given in the interface document, section Panel scan. Lines do not overlap: the next gate pulse waits for the previous line's ``line_done``, and SETTLE_CYCLES of at least 16 let the pipeline drain before the next burst's first beat. A row at N = 4 therefore takes 512 beat cycles plus about 13 cycles from the first beat to the last image beat, against the 544 allowed.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macros
+     - Organization
+   * - Map cache
+     - 2 x RM_IHPSG13_2P_512x32_c2_bm_bist
+     - Macro m holds columns 4b + 2m and 4b + 2m + 1 of four rows. The word holds both 16-bit entries, at address slot x 128 + b. Port A writes the stream and port B reads the group being prefetched.
+   * - Baselines
+     - 2 x RM_IHPSG13_2P_256x32_c2_bm_bist
+     - Macro m holds the columns with c mod 4 in {2m, 2m + 1}, at address 2b + (c mod 2). The word holds both copies of one column, copy 0 in the low half. Image lines read on both ports, gate-off lines read and write on alternate cycles.
+   * - Line buffers
+     - 4 x RM_IHPSG13_1P_256x48_c2_bm_bist
+     - Beat b of row slot s is in macro b mod 4 at address s x 32 + b div 4, eight slots. A write and a read meet only when they address the same macro in one cycle.
+
+Every macro's read data is registered by the unit that uses it, and that register is placed near the macro pins. The BIST inputs are tied off, and A_DLY and B_DLY are tied to 1 as the macros' datasheets require.
+
+The slow-corner Liberty views give these figures (input slew 0.05 ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Clock to DOUT
+     - ADDR setup / hold
+     - DIN setup / hold
+     - MEN, WEN setup / hold
+   * - 2P 512x32
+     - 6.56 ns
+     - -0.72 / 0.83 ns
+     - -0.90 / 1.01 ns
+     - 0.47 / 0.36 ns
+   * - 2P 256x32
+     - 5.26 ns
+     - -0.72 / 0.83 ns
+     - -0.90 / 1.01 ns
+     - 0.47 / 0.36 ns
+   * - 1P 256x48
+     - 5.26 ns
+     - -0.72 / 0.83 ns
+     - -0.94 / 1.06 ns
+     - 0.47 / 0.36 ns
+
+The read path of the map cache is the tightest: 8.68 ns less 0.26 ns of uncertainty, 6.56 ns of access and about 0.15 ns of register setup leave 1.7 ns for the wire to the read register, before derates. The hold figures are the larger problem. With every clock pin on one balanced tree, about 270 macro input nets would need 0.6 to 0.75 ns of hold delay each. Each macro's clock pin is therefore taken from a point of the tree that arrives about 0.6 ns before the registers that drive it. That gives the read path 0.6 ns more and costs the inputs' setup, which is negative on address and data and 0.47 ns on the enables, 0.6 ns of their 8.68 ns. Hold buffers must stay under 2.5% of the cell area in this design, because the kit update rebuilds each delay cell from drive-2 buffers at about three times the area, and the limit after it is 8%.
+
+Clocks and resets
+-----------------
+
+``core_clk`` (8.68 ns) clocks every unit but the register file, which runs on ``axil_clk`` (17.36 ns). ``axil_clk`` is ``core_clk`` divided by two outside the block with rising edges aligned, and both are timed as one synchronous family, so paths between them are single-cycle paths of 8.68 ns and no synchronizer is needed. Because the two clocks are distributed outside the block, the skew between the two clock ports is bounded in the integration notes at 100 ps, and the constraints add it to the setup and hold uncertainty of every path between the clocks.
+
+Configuration crosses as register values, which the core copies at each frame start and follows while idle. Commands cross as toggles. The core-side copy of each toggle has no reset and loads the control side's value while either domain is in reset, so a reset of one domain alone never issues or repeats a command, and a command written during a core reset is dropped. Events cross to STATUS_IRQ held for two core cycles, which is one ``axil_clk`` edge. Counters and status are kept in the core domain and read directly, so back-to-back events are all counted.
+
+Each reset is asserted asynchronously and released by a ``reset_sync`` (two stages) in its own domain. The minimum reset length of 4 ``core_clk`` cycles covers the two-stage synchronizer of the slower domain (two ``axil_clk`` edges). Every control register takes its domain's reset asynchronously, and every pipeline stage is qualified by a valid bit that the reset clears, so the longest pipeline is cleared at once and no length beyond that is needed. With ``test_mode`` high each ``reset_sync`` passes its port's reset straight through, so a shifted pattern never resets a domain.
+
+Test
+----
+
+Full scan runs in the shift mode at 25 MHz (40 ns). Seven chains carry the ``core_clk`` registers and one the ``axil_clk`` registers, so no chain mixes the two domains, and no chain ends on a synchronizer's first stage. The RTL puts a ``clock_gate`` (``sg13g2_slgcp_1``) on every register bank with an enable, with ``scan_en`` on its test pin. The scan ports stand in the RTL with the outputs tied low, and the chains are stitched after placement.
