@@ -43,3 +43,16 @@ scheme = "reset"
 from = ["core_rst_n", "axil_rst_n"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously and released through its own two-stage synchronizer"
+
+# Scan ports, whose budgets the specification leaves to the block
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Functional ports while shifting at 25 MHz
+[[timing.port]]
+name = ["afe_*", "gate_*", "s_map_*", "m_img_*", "s_axil_*", "irq"]
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
