@@ -142,19 +142,19 @@ An image line runs as follows:
 
 After the last image line of a frame the sequencer gives G more strobes with ``gate_start`` and the enables low, using that frame's G, so that no row stays selected when the next frame starts with another G.
 
-A gate-off line opens no row. It gives no strobe, holds the enables low for S cycles and then converts with N = OFF_SAMPLES. Its samples refine the column baselines and produce no image row. A gate-off line follows every GATE_OFF_INTERVAL image lines, counted across frame boundaries, and runs before the next image line, or between frames when it falls after a frame's last line.
+A gate-off line opens no row. It gives no strobe, holds the enables low for S cycles and then converts with N = OFF_SAMPLES. Its samples refine the column baselines and produce no image row. A gate-off line follows every GATE_OFF_INTERVAL image lines, counted across frame boundaries, and runs before the next image line, or between frames when it falls after a frame's last line. Such a line may overlap the end-of-frame strobes, which open no row.
 
 Settle extension
 ~~~~~~~~~~~~~~~~
 
-Columns 508 to 511 are shielded reference columns. After an image line, each corrected reference value is compared with REF_THRESHOLD. When any magnitude exceeds it, and EXT_EN is set and the baselines are ready, ``gate_settle_ext`` pulses once, at most 12 cycles after the last reference sample was at the pins, and the next image line settles for S + E cycles. A gate-off line makes no decision and uses none, so a decision carries over it to the next image line. A line closed by a timeout makes no decision either, and the decision before it carries.
+Columns 508 to 511 are shielded reference columns. After an image line, each corrected reference value is compared with REF_THRESHOLD. When any magnitude exceeds it, and EXT_EN is set and the baselines are ready, ``gate_settle_ext`` pulses once, at most 12 cycles after the last reference sample was at the pins, and the next image line settles for S + E cycles. A gate-off line makes no decision and uses none, so a decision carries over it to the next image line. A line closed by a timeout makes no decision either, and the decision before it carries. EXT_COUNT counts the pulses on ``gate_settle_ext``.
 
 AFE port
 --------
 
 After ``afe_convert`` with ``afe_samples`` = log2 N, the AFE sends N x 128 beats, with any gaps. Beat k carries columns 4(k div N) to 4(k div N) + 3 of sample k mod N. A beat is dropped and counted in DROP_COUNT, and sets STATUS_IRQ.DROP, when it arrives while no burst is open or beyond N x 128 beats.
 
-A burst that is not complete BURST_TIMEOUT cycles after ``afe_convert`` is closed. Its missing columns are output as zero pixels, the row is flagged on the image stream, TIMEOUT_COUNT is incremented and STATUS_IRQ.TIMEOUT is set. After a timeout, and after a core reset, ``afe_convert`` is held off and every beat is dropped and counted until ``afe_valid`` has been low for AFE_QUIET consecutive cycles. A beat during that wait restarts it.
+A burst that is not complete BURST_TIMEOUT cycles after ``afe_convert`` is closed, and a beat in that cycle is dropped. Every column group that has not received all its samples is output as zero pixels, the row is flagged on the image stream, TIMEOUT_COUNT is incremented and STATUS_IRQ.TIMEOUT is set. After a timeout, and after a core reset, ``afe_convert`` is held off and every beat is dropped and counted until ``afe_valid`` has been low for AFE_QUIET consecutive cycles. A beat during that wait restarts it. AFE_QUIET must therefore be longer than the longest gap that the AFE can leave inside a burst, or the late beats of a stalled burst can land in the next one.
 
 Map stream
 ----------
@@ -166,9 +166,9 @@ The map cache holds four rows. ``s_map_tready`` is low while the core is in rese
 * ``s_map_tlast`` on a beat other than 127, or missing on beat 127, is a map error.
 * ``s_map_tuser`` on a beat other than beat 0 is a map error.
 
-On a map error the partial row is discarded, MAP_ERROR_COUNT is incremented, STATUS_IRQ.MAP_ERROR is set and the cache discards beats until the next beat with ``s_map_tuser``. After a core reset it discards beats in the same way until the first beat with ``s_map_tuser``, so the engine always starts on the first beat of a frame's map, whatever the memory system was sending when the reset came.
+On a map error the partial row and the offending beat are discarded, MAP_ERROR_COUNT is incremented, STATUS_IRQ.MAP_ERROR is set and the cache discards beats until the next beat with ``s_map_tuser``. After a core reset it discards beats in the same way until the first beat with ``s_map_tuser``, so the engine always starts on the first beat of a frame's map, whatever the memory system was sending when the reset came.
 
-The sequencer also checks each row's place. A frame starts only on a row that began with ``s_map_tuser``, and rows without it at a frame start are discarded and counted as map errors. A row that began with ``s_map_tuser`` where an image line expects a later row of the frame ends the frame at once: the gate driver is flushed, FRAME_ABORT_COUNT is incremented, STATUS_IRQ.MAP_ERROR is set and the row starts the next frame.
+The sequencer also checks each row's place. A frame starts only on a row that began with ``s_map_tuser``, and rows without it at a frame start are discarded and counted as map errors. A row that began with ``s_map_tuser`` where an image line expects a later row of the frame ends the frame at once: the gate driver is flushed, FRAME_ABORT_COUNT is incremented, STATUS_IRQ.MAP_ERROR is set and the row starts the next frame. An aborted frame does not count in FRAME_COUNT and does not set STATUS_IRQ.FRAME_DONE.
 
 Image stream
 ------------
@@ -180,7 +180,7 @@ Eight row slots are held. The reader may stream a row while it is still being wr
 Registers
 ---------
 
-The register file is on ``axil_clk``. Addresses are byte addresses of 32-bit registers. Reads of unmapped addresses return 0, writes to them and to read-only registers are ignored, and every response is OKAY. ``wstrb`` selects the bytes written. Configuration is copied into the core at each frame start, so a write in mid-frame takes effect from the next frame. Status and counters are read directly from the core domain.
+The register file is on ``axil_clk``. Addresses are byte addresses of 32-bit registers. Reads of unmapped addresses return 0, writes to them and to read-only registers are ignored, and every response is OKAY. ``wstrb`` selects the bytes written. Configuration is copied into the core at each frame start, so a write in mid-frame takes effect from the next frame. While the engine is idle, the initialization after a core reset included, the copy follows the registers. A gate-off line that runs after a frame's last line uses that frame's copy. Addresses that are not a multiple of 4 are unmapped. ``irq`` follows STATUS_IRQ one ``axil_clk`` cycle later. Status and counters are read directly from the core domain.
 
 .. list-table::
    :header-rows: 1
@@ -304,7 +304,7 @@ The register file is on ``axil_clk``. Addresses are byte addresses of 32-bit reg
 Commands
 ~~~~~~~~
 
-START makes the engine scan frames back to back. STOP makes it stop after the current frame, and a pending gate-off line still runs. While the core is initializing after a reset, a START waits until the initialization ends. LOAD_WEIGHTS copies WEIGHT_INIT into the weights at the next line start, and the adaptation update of that line is discarded. CLEAR_COUNTERS clears the six counters, and an event in the same cycle is not counted.
+START makes the engine scan frames back to back. STOP makes it stop after the current frame, and a pending gate-off line still runs. A STOP before the first frame has started cancels the START. While the core is initializing after a reset, a START waits until the initialization ends. LOAD_WEIGHTS copies WEIGHT_INIT into the weights at the next line start of either kind, replacing the update made after the line before. The update lands within FILTER_TAPS + 3 cycles after a line ends, one weight a cycle, so a WEIGHT read in those cycles can see some weights updated and others not. CLEAR_COUNTERS clears the six counters, and an event in the same cycle is not counted.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

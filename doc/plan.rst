@@ -97,7 +97,7 @@ Each column has two 16-bit signed baselines in 1/8 LSB, the applied copy and the
 
    b_new = sat16(b_src + round(L - b_src, BASE_SHIFT))
 
-b_src is the refining copy, except on the first gate-off line after a swap, where it is the applied copy (the newest estimate). At a frame start the copies are swapped if a gate-off line has completed since the last swap. The first swap sets BASELINE_READY. A gate-off line closed by a timeout does not write its missing columns and does not count as completed.
+b_src is the refining copy, except on the first gate-off line after a swap, where it is the applied copy (the newest estimate). That line counts as the first even when a timeout closes it. At a frame start the copies are swapped if a gate-off line has completed since the last swap. The first swap sets BASELINE_READY. A gate-off line closed by a timeout does not write its missing columns and does not count as completed.
 
 After a core reset both copies are cleared to 0 before the first line.
 

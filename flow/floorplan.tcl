@@ -150,7 +150,7 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 #
 # Pins stand on the edge at a fixed pitch, in the order given. The top-edge pins fill the open channel between the
 # map cache and the baselines, so that none stands above a macro.
-set pin_pitch 2.4
+set pin_pitch 1.92
 set pin_order {}
 proc place_row {names layer edge start direction} {
   global pin_pitch pin_order

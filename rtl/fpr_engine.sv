@@ -1,7 +1,7 @@
 // Fingerprint panel readout engine
 
 module fpr_engine #(
-  parameter int FILTER_TAPS = 4
+  parameter int FILTER_TAPS = 3
 ) (
   // Clocks, resets and test
   input  logic        core_clk,
