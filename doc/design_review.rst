@@ -26,7 +26,7 @@ The plan was reviewed twice by reading, against the requirements, by reviewers w
      - Frame 0 after reset subtracts the baseline macros' power-up contents, and the weights and ``gate_settle_ext`` go unknown.
      - serious
      - Both copies are cleared after a core reset, and adaptation and extension wait for the first refined copy.
-     - ``test=core_reset`` from random memory contents; the four-state reset simulation
+     - ``test=adapt``: core reset with both copies refined, then a fresh frame on cleared baselines; the four-state reset simulation
    * - DR4
      - G = 4, core reset during line 100. Driver stages 400 to 403 keep their ones, and the next frame opens eight rows a line.
      - serious
@@ -81,7 +81,7 @@ The plan was reviewed twice by reading, against the requirements, by reviewers w
      - The memory system is at beat 57 of map row 300 when the core alone is reset. The cache restarts at slot 0 and stores that beat as columns 0 to 3 of row 0, and every later pixel takes another pixel's dark and gain.
      - serious
      - ``s_map_tuser`` marks a frame's first map beat. After a core reset the cache discards beats until it arrives, checks the place of TUSER and TLAST in every row and realigns on a mismatch, and a frame starts only on a first row.
-     - ``test=map``: core reset in mid-row with the map source running on, framing errors
+     - ``test=map`` and ``test=core_reset``: core reset in mid-row with the map source running on; framing errors
    * - DR15
      - A frame at G = 4 leaves ones in driver stages 764 to 767. With G = 1 in the next frame, its first three lines also open rows 765 to 767.
      - serious

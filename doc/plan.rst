@@ -201,3 +201,63 @@ Test
 ----
 
 Full scan runs in the shift mode at 25 MHz (40 ns). Seven chains carry the ``core_clk`` registers and one the ``axil_clk`` registers, so no chain mixes the two domains, and no chain ends on a synchronizer's first stage. The RTL puts a ``clock_gate`` (``sg13g2_slgcp_1``) on every register bank with an enable, with ``scan_en`` on its test pin. The scan ports stand in the RTL with the outputs tied low, and the chains are stitched after placement.
+
+Floorplan
+---------
+
+The outline is an L: a 1.5:1 box with a notch of half its width and half its height at the lower right, where the AFE's ADC bank sits. The floorplan script sizes it from the synthesized netlist. With a die height h and core margins m_x = 10.08 um and m_y = 11.34 um, the L core has the area (1.5h - 2m_x)(h - 2m_y) - 0.375h^2, and h is solved so that (standard cells + macros) / L core = 53%. At FILTER_TAPS 3 the synthesized cells take 372,571 um2 and the macros 777,233 um2, which gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die, bounding box
+     - 2120.64 x 1413.72 um (2,997,986 um2)
+   * - Notch
+     - 1060.32 x 706.86 um
+   * - L core
+     - 2,172,354 um2
+   * - Starting utilization
+     - 52.93%
+   * - Depth of each arm
+     - 706.86 um
+
+The outline was fixed by this run and does not grow.
+
+Every macro has its pins on Metal2 along its bottom edge and blocks Metal1 to Metal4, and Metal5 runs horizontally, so no signal crosses a macro vertically. The macros therefore stand in facing pairs, R0 over MX, with the pins of both facing a shared channel that holds the logic of that memory:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - Place
+     - Channel
+   * - Map cache
+     - Top left, under a 10 um halo to the core edge
+     - 80 um
+   * - Baselines
+     - Top right, beside lanes 2 and 3
+     - 70 um
+   * - Line buffers (two pairs)
+     - Left arm, 80 um in from the left edge, which leaves a strip for the sequencer
+     - 70 um each
+
+The top-edge pins (AXI4-Lite, both streams, clocks, resets and test) stand at a 1.92 um pitch over the open channel between the map cache and the baselines, so none stands above a macro. From left to right they are the map stream, nearest the map cache, the image stream, the clocks, resets and test ports, and AXI4-Lite. The AFE pins start 12 um from the notch corner: valid, convert, the sample count and lanes 1 and 0 down the notch's left edge on Metal3, and lanes 2 and 3 along its top edge on Metal4. The gate strobes leave on Metal3 at the middle of the left arm, beside the sequencer's strip. The pin order is written by the floorplan script for the integration notes.
+
+Rows are cut 10 um around every macro, and the notch has no rows, grid or routing.
+
+Power grid
+----------
+
+The grid has Metal1 rails, 4 um TopMetal1 straps at a 75.6 um pitch, which are the block's supply pins, and 2 um Metal5 straps at a 20 um pitch over each macro that cross its upright Metal4 supply pins (VDD!, VDDARRAY! and VSS!). TopMetal2 stays with the chip. Over the logic the rails are fed from TopMetal1 through via stacks, since Metal5 straps there stopped the grid generator on channels it could not repair. The static drop limit of 3% per rail, fed from the TopMetal1 pins, is judged at sign-off.
+
+Size
+----
+
+FILTER_TAPS is 3. The placed design has 33,983 cells at that value, against 29,819 at 2 and 37,867 at 4, so 3 comes nearest the planned 32,000. About 4,000 of the placed cells are tie cells on the reset pins of datapath registers that have no reset.
+
+Kit update
+----------
+
+The kit update bans the drive-1 buffers and inverters, the delay cells and ``a22oi_1``, and adds 12% capacitance per unit length on Metal2 to Metal5. The placed design has 1,348 ``a22oi_1`` cells, whose replacement (an ``a221oi_1`` with a tied input, or three gates) needs up to 5.76 um of row. Each is padded by six sites at placement so that the replacement can legalize beside the cell it replaces. Hold repair must use no delay cells beyond what 2.5% of the cell area allows.

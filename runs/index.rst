@@ -1,0 +1,68 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at the slow corner (1.08 V, 125 C) with 5% derates and 0.26 ns of setup uncertainty. Until the clock trees are built the clocks are ideal, so hold figures before the tree are not meaningful and are left out. Cell area counts standard cells without the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Placed cells
+   * - :doc:`r01_hierarchical_synthesis`
+     - 1b17b78
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 588,187
+     - 51,367 synthesized
+   * - :doc:`r02_filter_taps` (FILTER_TAPS 4)
+     - 0f84328
+     - detailed placement
+     - +0.54
+     - 0
+     -
+     -
+     -
+     - 
+     - 37,867
+   * - :doc:`r02_filter_taps` (FILTER_TAPS 2)
+     - 0f84328, parameter changed
+     - detailed placement
+     - +0.50
+     - 0
+     -
+     -
+     -
+     -
+     - 29,819
+   * - :doc:`r02_filter_taps` (FILTER_TAPS 3)
+     - 0f84328, parameter changed
+     - detailed placement
+     - +0.51
+     - 0
+     -
+     -
+     -
+     -
+     - 33,983
+   * - :doc:`r03_placement`
+     - c12655b
+     - detailed placement
+     - +0.51
+     - 0
+     -
+     -
+     -
+     - 472,305
+     - 33,983
