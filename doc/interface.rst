@@ -65,7 +65,7 @@ Every port except the clocks is timed against ``core_clk`` unless the table name
      - out
      - 2
      - core
-     - log2 of the burst's samples per column, valid with ``afe_convert``
+     - log2 of the burst's samples per column, valid with ``afe_convert``. It changes only within the line that it announces, from the start of that line's gate pulse
    * - ``gate_start``
      - out
      - 1

@@ -304,8 +304,19 @@ module line_assembler (
     .gated_clk   (output_clk)
   );
 
+  // Reset the row flags, which a receiver may read without TVALID
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_img_tuser <= 1'b0;
+      m_img_tlast <= 1'b0;
+    end else begin
+      m_img_tuser <= fifo[fifo_read][49];
+      m_img_tlast <= fifo[fifo_read][48];
+    end
+  end
+
   always_ff @(posedge output_clk) begin
-    {m_img_tuser, m_img_tlast, m_img_tdata} <= fifo[fifo_read];
+    m_img_tdata <= fifo[fifo_read][47:0];
   end
 
 endmodule

@@ -1,0 +1,85 @@
+Verification
+============
+
+The block is verified by one self-checking top-level testbench, written from the specification by an engineer who did not write the RTL, and checked against a reference model. The ``signoff`` command runs it on the RTL and counts coverage and mutants. The project's own scripts add a four-state reset check and a scan shift simulation.
+
+Reference model
+---------------
+
+``model/fpr_model.py`` implements the specification's arithmetic and line sequence bit for bit. ``python3 model/test_model.py`` runs 24 hand-worked cases, the DR5 rounding case among them. ``python3 model/fpr_model.py generate --taps 3`` writes the scenario of the run ``test=model_vectors`` (three frames at G = 4, N = 1) to ``tests/cases/model_vectors/``. Run it again whenever FILTER_TAPS or the arithmetic changes.
+
+Testbench runs
+--------------
+
+Each run starts from reset, checks every image pixel, row flag, gate strobe and opened row, conversion, settle length, extension pulse, register read, counter and ``irq`` against the scoreboard, and ends with BENCH PASS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it drives and checks
+   * - ``test=workload``
+     - Sustained scan at N = 4, G = 4 with the image stream always ready. Prints ``FIGURE row_cycles`` and ``FIGURE settle_ext_cycles`` and gives the activity for power.
+   * - ``test=model_vectors``
+     - Every beat and the final registers against the reference model's scenario.
+   * - ``test=samples``
+     - N = 1 and N = 8 with OFF_SAMPLES = 2 (DR1), G = 2 and 4, a frame abort, large weights and saturation.
+   * - ``test=groups``
+     - G reduced from 4 to 1, 4 to 2 and 2 to 1 between frames (DR15), and no gate-off lines.
+   * - ``test=streams``
+     - Back-pressure on both streams, eight rows held, and the drain rate after a stall at N = 2 (DR9).
+   * - ``test=afe_errors``
+     - Extra, early, missing and late beats, a timeout with a stall and a late resume (DR6), consecutive extra beats (DR10), the quiet wait and DROP_COUNT saturation.
+   * - ``test=core_reset``
+     - Core reset alone in mid-traffic and in mid-row (DR4, DR14), and START written in each cycle of a core reset.
+   * - ``test=axil_reset``
+     - Control reset alone: the frame ends from the copy and the engine stops, commands after an odd count (DR2), writes in each cycle of the reset.
+   * - ``test=min_resets``
+     - Resets of 4 core cycles from power-up, alone and together, in each cycle of a command transfer, and the reset pass-through in test mode.
+   * - ``test=config``
+     - Reset values, field widths, byte strobes, unmapped and read-only addresses, AW and W order, a read beside a write, mid-frame configuration, LOAD_WEIGHTS, CLEAR_COUNTERS and ``irq``.
+   * - ``test=adapt``
+     - Baseline swap guard without gate-off lines in a frame (DR16), an extension carried over a gate-off line (DR8), a dark-panel soak at MU = 8 (DR5) and a core reset with both copies refined (DR3).
+   * - ``test=map``
+     - Early and missing TLAST, TUSER inside a row, rows without TUSER and a core reset in the middle of a map row (DR14).
+
+All twelve runs take about 8 seconds together in Verilator, and each passes from all-zero, all-one and random register starts.
+
+Coverage and mutants
+--------------------
+
+``make function`` runs the testbench, coverage and mutants through ``signoff``. Two saturation branches are excluded because no input reaches them: the baselines start at 0 and each refine lands between its source and L, so they stay within 0 to 32,760, x never exceeds 32,767 and a refined baseline never saturates.
+
+Four mutants of the last draw survive. Three change no port in any cycle, by the reasoning below, and the fourth has no test because the specification does not fix the latency that it changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no test catches it
+   * - ``scan_sequencer.sv``: the match for ``gate_off_pending`` inverted in the logic of ``line_first_row``
+     - The register is recomputed in the gate-pulse states, where its inputs are fixed, so it takes the same value. The line assembler reads it only in the conversion cycle.
+   * - ``correction_lane.sv``: lane 3's ``product_valid`` stuck at 1
+     - The corrected register then loads every cycle, but the product registers that it reads change only with a valid product, so it holds the same value in every cycle that the filter reads it.
+   * - ``leakage_estimator.sv``: ``push`` without reset
+     - The clocks run through the reset, so the first edge loads 0. A shorter pulse can only move a queue pointer or write an entry, and both pointers are cleared at the next conversion and every entry is written before it is read.
+   * - ``scan_sequencer.sv``: ``state == DISCARD`` stuck at 0 in the copy enable
+     - It delays by one cycle how the configuration copy follows a register write, in the single cycle in which a misplaced map row is discarded during a quiet wait. The specification states no such latency, so a test would assert the RTL's own timing. This is a listed weakness.
+
+Project scripts
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Check
+     - Seen to fail on
+   * - ``scripts/reset_xcheck.sh`` (``make reset_xcheck``)
+     - Icarus, every register and memory at X, both resets for 4 core cycles, then about 3,600 cycles of initialization, START and nine image rows. No control output may be X or Z, and ``m_img_tdata`` must be known while ``m_img_tvalid`` is high.
+     - The RTL before the image row flags got their reset (``m_img_tlast`` and ``m_img_tuser`` unknown for 1,592 cycles), and a copy without the ``gate_group_en`` reset.
+   * - ``scripts/scan_flush.sh`` (``make scan_flush``)
+     - Verilator on the placed netlist with cell models from the kit's Liberty, ``test_mode`` and ``scan_en`` high, 40 ns shift clocks. Each chain must have the length that the stitching recorded and pass a marker and 256 random bits intact.
+     - A copy of the placed database with one scan input of chain 3 disconnected.
+
+The scan flush is two-state, does not check the order of registers within a chain and has been run on the placed database only.
