@@ -21,7 +21,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PRO
 CONSTRAINTS = constraints/fpr_engine.flow.sdc constraints/fpr_engine.func.sdc constraints/fpr_engine.common.sdc
 STAGE = flow/run_stage.sh
 
-.PHONY: synth floorplan scan pdn global_place place ci checks clean_flow function early flow_ci
+.PHONY: synth floorplan scan pdn global_place place cts route repair final layout_image signoff ci checks clean_flow \
+  function early flow_ci reset_xcheck scan_flush
 
 synth:
 	@test -n "$(strip $(RTL_FILES))" || { echo "synth: no RTL files"; exit 1; }
@@ -50,6 +51,28 @@ place: global_place
 	@$(STAGE) place $(BUILD_DIR)/6_place.odb $(BUILD_DIR)/global_place.stamp flow/load.tcl flow/place.tcl -- \
 	  $(OPENROAD) flow/place.tcl
 
+cts: place
+	@$(STAGE) cts $(BUILD_DIR)/7_cts.odb $(BUILD_DIR)/place.stamp $(CONSTRAINTS) flow/load.tcl flow/cts.tcl -- \
+	  $(OPENROAD) flow/cts.tcl
+
+route: cts
+	@$(STAGE) route $(BUILD_DIR)/8_route.odb $(BUILD_DIR)/cts.stamp flow/load.tcl flow/route.tcl -- \
+	  $(OPENROAD) flow/route.tcl
+
+repair: route
+	@$(STAGE) repair $(BUILD_DIR)/9_repair.odb $(BUILD_DIR)/route.stamp flow/load.tcl flow/extract.tcl flow/repair.tcl -- \
+	  $(OPENROAD) flow/repair.tcl
+
+# Write the final database and stream it with the kit's cell and macro layouts
+final: repair
+	@$(STAGE) final $(BUILD_DIR)/final.gds $(BUILD_DIR)/repair.stamp flow/load.tcl flow/final.tcl flow/stream.py -- \
+	  sh -c '$(OPENROAD) flow/final.tcl && \
+	  klayout -zz -r flow/stream.py -rd in_def=$(BUILD_DIR)/final.def -rd out_gds=$(BUILD_DIR)/final.gds'
+
+layout_image: final
+	@mkdir -p runs
+	klayout -zz -r flow/layout_image.py -rd in_gds=$(BUILD_DIR)/final.gds -rd out_png=runs/layout.png
+
 # Hold the placed design to the floorplan, scan, size and ECO-room targets
 checks: place
 	$(OPENROAD) scripts/cell_count.tcl
@@ -58,20 +81,45 @@ checks: place
 	$(OPENROAD) -db $(BUILD_DIR)/6_place.odb scripts/density.tcl
 	$(OPENROAD) -db $(BUILD_DIR)/6_place.odb scripts/hold_area.tcl
 
-# Run the flow through global placement for every landing
+# Check that no control output is unknown after both resets
+CHECK_DIR ?= build/checks
+reset_xcheck:
+	scripts/reset_xcheck.sh $(CHECK_DIR)/reset_xcheck
+
+# Shift a pattern through every chain of the placed netlist
+scan_flush: place
+	scripts/scan_flush.sh $(BUILD_DIR)/6_place.odb $(BUILD_DIR)/scan_chains.txt $(CHECK_DIR)/scan_flush
+
+# Rebuild the layout from the RTL, judge it, and run the project's own checks; fail at the end if any failed
+signoff:
+	$(MAKE) clean_flow
+	$(MAKE) final
+	@status=0; \
+	for script in check_floorplan cell_count density hold_area; do \
+	  $(OPENROAD) -db $(BUILD_DIR)/final.odb scripts/$$script.tcl || { echo "signoff: $$script failed"; status=1; }; \
+	done; \
+	scripts/reset_xcheck.sh $(CHECK_DIR)/reset_xcheck || { echo "signoff: reset_xcheck failed"; status=1; }; \
+	scripts/scan_flush.sh $(BUILD_DIR)/final.odb $(BUILD_DIR)/scan_chains.txt $(CHECK_DIR)/scan_flush || \
+	  { echo "signoff: scan_flush failed"; status=1; }; \
+	$(SIGNOFF) --out build/signoff/full || status=1; \
+	exit $$status
+
 # Check the RTL, the testbench and the mutants
 SIGNOFF = signoff run signoff/fpr_engine.toml -j $(NUM_CORES)
 function:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 # Check the placed design's constraints and taps in every mode and corner
-early: global_place
-	$(SIGNOFF) --early $(BUILD_DIR)/5_global_place.odb --out build/signoff/early
+early: place
+	$(SIGNOFF) --early $(BUILD_DIR)/6_place.odb --out build/signoff/early
 
-# Run the flow through global placement and hold it to the floorplan and scan targets
-flow_ci: global_place
+# Run the flow through global and detailed placement and hold it to the floorplan and scan targets
+#
+# The check reads the legalized database, because global placement leaves some cells overlapping the notch, which
+# legalization removes.
+flow_ci: place
 	$(OPENROAD) scripts/cell_count.tcl
-	$(OPENROAD) -db $(BUILD_DIR)/5_global_place.odb scripts/check_floorplan.tcl
+	$(OPENROAD) -db $(BUILD_DIR)/6_place.odb scripts/check_floorplan.tcl
 
 # Run every check of a landing
 ci: function flow_ci early

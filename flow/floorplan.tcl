@@ -105,7 +105,12 @@ lassign [macro_size $line_0] line_width line_height
 # them, which holds the logic of that memory. The map cache sits at the top left and the baselines at the top right,
 # which leaves an open channel between them for the top-edge pins. The line buffers stand as two pairs in the left
 # arm, between a strip along the left edge for the sequencer and the line assembler beside lanes 0 and 1.
+#
+# The baselines keep a gap to the core's right edge, so that their channel opens at both ends. With that end closed,
+# the global router found no way round the lower macro for nets between the channel and the lanes below it, and
+# routed them across the macro.
 set halo 10.0
+set base_gap 40.0
 set map_channel 80.0
 set base_channel 70.0
 set line_channel 70.0
@@ -113,7 +118,7 @@ set sequencer_width 80.0
 set map_x $core_left
 set map_0_y [expr {$core_top - $halo - $map_height}]
 set map_1_y [expr {$map_0_y - $map_channel - $map_height}]
-set base_x [expr {$core_right - $base_width - 1.0}]
+set base_x [expr {$core_right - $base_width - $base_gap}]
 set base_0_y [expr {$core_top - $halo - $base_height}]
 set base_1_y [expr {$base_0_y - $base_channel - $base_height}]
 set line_x [expr {$core_left + $sequencer_width}]

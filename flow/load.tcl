@@ -58,8 +58,11 @@ proc pad_replaced_cells {} {
 }
 
 # Open the previous stage
-proc load_stage {odb} {
+#
+# Once the clock tree is built, the constraints take the port budgets from its mean arrival.
+proc load_stage {odb {tree_built 0}} {
   global build_dir
+  set ::clock_tree_built $tree_built
   read_libraries
   read_db $build_dir/$odb
   read_constraints

@@ -28,4 +28,3 @@ What this run did not show:
 * Metal5 straps lie only over the macros. Straps over the logic made the grid generator stop on unrepairable channels, so the logic is fed from TopMetal1 straps through via stacks. Static IR drop has not been computed.
 * The 1,348 ``a22oi_1`` cells are each padded by six sites, so that the kit update's three-gate replacement can legalize beside each one.
 
-The picture ``runs/layout.png`` was drawn from this run's placed database by ``scripts/layout_picture.py``: macros in blue, the lanes in red, the leakage estimator in orange, the map cache in green, the line assembler in purple, the sequencer in light blue, the ingress in magenta and the register file in yellow.

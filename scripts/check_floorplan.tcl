@@ -319,8 +319,10 @@ check routing_layers [expr {$top_name eq "Metal5"}] "the flow routes signals up 
 # Scan chains
 #
 # Each chain runs from scan_in[k] through the scan inputs (SCD) of its registers to scan_out[k], through buffers only.
+# Hold repair puts delay cells on some links, which count as buffers.
 proc is_buffer {inst} {
-  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+  set name [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $name] || [string match sg13g2_dlygate* $name]}]
 }
 proc sinks_of {net} {
   set found {}

@@ -15,6 +15,8 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 puts "density: [$block getName], [llength [$block getInsts]] instances"
 
 # Collect the cells of every row
+#
+# Fill cells are left out, because an ECO removes them before it places the replacements.
 set occupants [dict create]
 set row_of_y [dict create]
 foreach row [$block getRows] {
@@ -23,7 +25,7 @@ foreach row [$block getRows] {
 }
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || ![$inst isPlaced]} {
+  if {[$master isBlock] || ![$inst isPlaced] || [$master isFiller] || [string match sg13g2_fill_* [$master getName]]} {
     continue
   }
   set box [$inst getBBox]

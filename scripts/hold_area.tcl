@@ -12,7 +12,10 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 puts "hold_area: [$block getName], [llength [$block getInsts]] instances"
 
-# Sum the areas, taking the resizer's hold<N> instances as hold buffers
+# Sum the areas, taking the resizer's hold<N> instances and every delay cell as hold buffers
+#
+# The resizer names a hold buffer inside a module after that module (u_leakage/hold12), so only the last part of the
+# name is matched.
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
@@ -24,10 +27,11 @@ foreach inst [$block getInsts] {
   }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+  set delay_cell [string match sg13g2_dlygate* [$master getName]]
+  if {$delay_cell || [regexp {^hold[0-9]+$} [lindex [split [$inst getName] /] end]]} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_count
-    if {[string match sg13g2_dlygate* [$master getName]]} {
+    if {$delay_cell} {
       incr delay_count
     }
   }

@@ -192,3 +192,9 @@ reason = "A is at most 32,760 and the dark offset and both baselines are never n
 module = "leakage_estimator"
 text = ["if (updated[18] && !(updated[17] && updated[16] && updated[15])) begin", "end else if (!updated[18] && (updated[17] || updated[16] || updated[15])) begin"]
 reason = "a refined baseline lies between its source and L, both within 0 to 32,760, so it never saturates"
+
+# Responses
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every AXI4-Lite response is OKAY, as the interface specifies"
