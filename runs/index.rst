@@ -66,3 +66,63 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      -
      - 472,305
      - 33,983
+   * - :doc:`r06_lane_regions`
+     - 39f98ee, scratch
+     - global placement (diverged)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`r07_clock_trees` (root delayed)
+     - 39f98ee, scratch
+     - clock tree
+     - +0.18 (flow)
+     - 0
+     - +0.05 (flow)
+     -
+     -
+     - 527,317
+     -
+   * - :doc:`r08_routing` (closed channel)
+     - 39f98ee, scratch
+     - global route (stopped)
+     - -0.07 (flow)
+     - -0.10
+     - -0.15
+     - about 750
+     -
+     -
+     -
+   * - :doc:`r08_routing` (first route)
+     - 39f98ee, earlier stages
+     - final
+     - -0.735
+     - -2.75
+     - -0.070
+     - 0
+     - 0 router, 9 antenna nets
+     - 532,031
+     -
+   * - :doc:`r05_first_signoff`
+     - 0555f9f configuration
+     - whole sign-off
+     - -1.580
+     - -9.83
+     - -0.023
+     - 0
+     - 0 (KLayout, main and extra rules)
+     - 539,606
+     - 36,365
+   * - :doc:`r08_routing` (final database)
+     - 39f98ee, tree stage before its last change
+     - final
+     - +0.112
+     - 0
+     - +0.058 (fast)
+     - 0
+     - 0 router, 0 antenna
+     - 557,576
+     - 37,264
