@@ -126,3 +126,13 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 0 router, 0 antenna
      - 557,576
      - 37,264
+   * - :doc:`r09_signoff_final`
+     - 39f98ee
+     - whole sign-off
+     - +0.112
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 557,576
+     - 37,264
