@@ -22,7 +22,7 @@ CONSTRAINTS = constraints/fpr_engine.flow.sdc constraints/fpr_engine.func.sdc co
 STAGE = flow/run_stage.sh
 
 .PHONY: synth floorplan scan pdn global_place place cts route repair final layout_image signoff ci checks clean_flow \
-  function early flow_ci reset_xcheck scan_flush
+  function early flow_ci reset_xcheck scan_flush clock_tree views
 
 synth:
 	@test -n "$(strip $(RTL_FILES))" || { echo "synth: no RTL files"; exit 1; }
@@ -60,7 +60,8 @@ route: cts
 	  $(OPENROAD) flow/route.tcl
 
 repair: route
-	@$(STAGE) repair $(BUILD_DIR)/9_repair.odb $(BUILD_DIR)/route.stamp flow/load.tcl flow/extract.tcl flow/repair.tcl -- \
+	@$(STAGE) repair $(BUILD_DIR)/9_repair.odb $(BUILD_DIR)/route.stamp flow/load.tcl flow/extract.tcl flow/room.tcl \
+	  flow/repair.tcl -- \
 	  $(OPENROAD) flow/repair.tcl
 
 # Write the final database and stream it with the kit's cell and macro layouts
@@ -68,6 +69,12 @@ final: repair
 	@$(STAGE) final $(BUILD_DIR)/final.gds $(BUILD_DIR)/repair.stamp flow/load.tcl flow/final.tcl flow/stream.py -- \
 	  sh -c '$(OPENROAD) flow/final.tcl && \
 	  klayout -zz -r flow/stream.py -rd in_def=$(BUILD_DIR)/final.def -rd out_gds=$(BUILD_DIR)/final.gds'
+
+# Write the hand-off views of the final layout
+views: final
+	@$(STAGE) views $(BUILD_DIR)/views/fpr_engine_fast.lib $(BUILD_DIR)/final.stamp flow/load.tcl flow/views.tcl \
+	  flow/views.sh $(CONSTRAINTS) -- \
+	  env VIEWS_DIR=$(BUILD_DIR)/views flow/views.sh
 
 layout_image: final
 	@mkdir -p runs
@@ -81,6 +88,11 @@ checks: place
 	$(OPENROAD) -db $(BUILD_DIR)/6_place.odb scripts/density.tcl
 	$(OPENROAD) -db $(BUILD_DIR)/6_place.odb scripts/hold_area.tcl
 
+# Measure clock skew and insertion delay on the final layout, with the last extraction of the repair stage
+clock_tree: final
+	CHECK_DB=$(BUILD_DIR)/final.odb SPEF_SLOW=$(BUILD_DIR)/9_repair_slow.spef SPEF_FAST=$(BUILD_DIR)/9_repair_fast.spef \
+	  $(OPENROAD) scripts/clock_tree.tcl
+
 # Check that no control output is unknown after both resets
 CHECK_DIR ?= build/checks
 reset_xcheck:
@@ -93,15 +105,16 @@ scan_flush: place
 # Rebuild the layout from the RTL, judge it, and run the project's own checks; fail at the end if any failed
 signoff:
 	$(MAKE) clean_flow
-	$(MAKE) final
+	$(MAKE) final views
 	@status=0; \
 	for script in check_floorplan cell_count density hold_area; do \
 	  $(OPENROAD) -db $(BUILD_DIR)/final.odb scripts/$$script.tcl || { echo "signoff: $$script failed"; status=1; }; \
 	done; \
+	$(MAKE) clock_tree || { echo "signoff: clock_tree failed"; status=1; }; \
 	scripts/reset_xcheck.sh $(CHECK_DIR)/reset_xcheck || { echo "signoff: reset_xcheck failed"; status=1; }; \
 	scripts/scan_flush.sh $(BUILD_DIR)/final.odb $(BUILD_DIR)/scan_chains.txt $(CHECK_DIR)/scan_flush || \
 	  { echo "signoff: scan_flush failed"; status=1; }; \
-	$(SIGNOFF) --out build/signoff/full || status=1; \
+	$(SIGNOFF) --record --out build/signoff/full || status=1; \
 	exit $$status
 
 # Check the RTL, the testbench and the mutants

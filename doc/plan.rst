@@ -186,7 +186,7 @@ The slow-corner Liberty views give these figures (input slew 0.05 ns):
      - -0.94 / 1.06 ns
      - 0.47 / 0.36 ns
 
-The read path of the map cache is the tightest: 8.68 ns less 0.26 ns of uncertainty, 6.56 ns of access and about 0.15 ns of register setup leave 1.7 ns for the wire to the read register, before derates. The hold figures are the larger problem. With every clock pin on one balanced tree, about 270 macro input nets would need 0.6 to 0.75 ns of hold delay each. Each macro's clock pin is therefore taken from a point of the tree that arrives about 0.6 ns before the registers that drive it. That gives the read path 0.6 ns more and costs the inputs' setup, which is negative on address and data and 0.47 ns on the enables, 0.6 ns of their 8.68 ns. Hold buffers must stay under 2.5% of the cell area in this design, because the kit update rebuilds each delay cell from drive-2 buffers at about three times the area, and the limit after it is 8%.
+The read path of the map cache is the tightest: 8.68 ns less 0.26 ns of uncertainty, 6.56 ns of access and about 0.15 ns of register setup leave 1.7 ns for the wire to the read register, before derates. The hold figures are the larger problem. With every clock pin on one balanced tree, about 270 macro input nets would need 0.6 to 0.75 ns of hold delay each. Each macro's clock pin is therefore taken from a point of the tree that arrives about 0.6 ns before the registers that drive it. The tree's levels are about 0.12 ns apart, so the lead over the mean arrival of the ``core_clk`` registers must lie between 0.35 and 0.85 ns at the slow corner. That gives the read path 0.6 ns more and costs the inputs' setup, which is negative on address and data and 0.47 ns on the enables, 0.6 ns of their 8.68 ns. Hold buffers must stay under 2.5% of the cell area in this design, because the kit update rebuilds each delay cell from drive-2 buffers at about three times the area, and the limit after it is 8%.
 
 Clocks and resets
 -----------------
@@ -205,7 +205,7 @@ Full scan runs in the shift mode at 25 MHz (40 ns). Seven chains carry the ``cor
 Floorplan
 ---------
 
-The outline is an L: a 1.5:1 box with a notch of half its width and half its height at the lower right, where the AFE's ADC bank sits. The floorplan script sizes it from the synthesized netlist. With a die height h and core margins m_x = 10.08 um and m_y = 11.34 um, the L core has the area (1.5h - 2m_x)(h - 2m_y) - 0.375h^2, and h is solved so that (standard cells + macros) / L core = 53%. At FILTER_TAPS 3 the synthesized cells take 372,571 um2 and the macros 777,233 um2, which gives:
+The outline is an L: a 1.5:1 box with a notch of half its width and half its height at the lower right, where the AFE's ADC bank sits. Its size was solved from the frozen netlist and is now fixed in the floorplan script. With a die height h and core margins m_x = 10.08 um and m_y = 11.34 um, the L core has the area (1.5h - 2m_x)(h - 2m_y) - 0.375h^2, and h is solved so that (standard cells + macros) / L core = 53%. The RTL was frozen at commit b3cc6c5. Its netlist at FILTER_TAPS 3 has 372,554 um2 of synthesized cells, and the macros take 777,233 um2, which gives:
 
 .. list-table::
    :header-rows: 1
@@ -223,7 +223,7 @@ The outline is an L: a 1.5:1 box with a notch of half its width and half its hei
    * - Depth of each arm
      - 706.86 um
 
-The outline was fixed by this run and does not grow.
+The outline is fixed at these figures and does not grow. Later RTL changes need a reason from a report, a review finding or a failing test, given in their commit.
 
 Every macro has its pins on Metal2 along its bottom edge and blocks Metal1 to Metal4, and Metal5 runs horizontally, so no signal crosses a macro vertically. The macros therefore stand in facing pairs, R0 over MX, with the pins of both facing a shared channel that holds the logic of that memory:
 

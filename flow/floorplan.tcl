@@ -27,23 +27,17 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: standard cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 
-# Size the outline
+# Fix the outline
 #
 # The die is a 1.5:1 box with a notch of half its width and height at the lower right. The core keeps a margin to
 # every die edge, the notch's included, so with a die height h its area is
-# (1.5h - 2 margin_x)(h - 2 margin_y) - 0.375 h^2. Solve for the height at the starting utilization.
-set target_utilization 0.53
+# (1.5h - 2 margin_x)(h - 2 margin_y) - 0.375 h^2. The height was solved at RTL freeze for 53% starting utilization
+# of the frozen netlist and snapped to row pairs, and the outline does not grow after that.
 set margin_x 10.08
 set margin_y 11.34
-set core_needed [expr {($cell_area + $macro_area) / $target_utilization}]
-set quadratic_b [expr {-(3.0 * $margin_y + 2.0 * $margin_x)}]
-set quadratic_c [expr {4.0 * $margin_x * $margin_y - $core_needed}]
-set height [expr {(-$quadratic_b + sqrt($quadratic_b ** 2 - 4.0 * 1.125 * $quadratic_c)) / (2.0 * 1.125)}]
-
-# Snap the notch corner to rows and sites
 set row_pair 7.56
 set site_pair 0.96
-set die_height [expr {round($height / $row_pair) * $row_pair}]
+set die_height [expr {187 * $row_pair}]
 set die_width [expr {round(1.5 * $die_height / $site_pair) * $site_pair}]
 set notch_x [expr {$die_width / 2.0}]
 set notch_y [expr {$die_height / 2.0}]

@@ -5,18 +5,35 @@ load_stage 8_route.odb 1
 set block [ord::get_db_block]
 pad_replaced_cells
 
-# Extract the routed stage
+# Extract a routed database and read its parasitics
 #
 # Nets that run round a macro come out of extraction with two to three times their global-route capacitance, so the
-# repairs of the earlier stages miss them.
-set ::env(EXTRACT_STAGE) 8_route
-exec openroad -no_init -no_splash -exit -threads 1 [file join $flow_dir extract.tcl] >@ stdout 2>@ stderr
-read_spef -corner slow $build_dir/8_route_slow.spef
-read_spef -corner fast $build_dir/8_route_fast.spef
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
+# repairs of the earlier stages miss them. Extraction drops the detailed router's patches from the database, so it
+# runs in a session of its own on a written copy.
+proc read_extracted {stage} {
+  global build_dir flow_dir
+  set ::env(EXTRACT_STAGE) $stage
+  exec openroad -no_init -no_splash -exit -threads 1 [file join $flow_dir extract.tcl] >@ stdout 2>@ stderr
+  read_spef -corner slow $build_dir/${stage}_slow.spef
+  read_spef -corner fast $build_dir/${stage}_fast.spef
+}
+
+# Count the misses that the repair is for, on the extracted parasitics
+#
+# Fanout is left to repair_design and to sign-off, because the count of fanout misses crashes OpenSTA here.
+proc report_misses {label} {
+  set misses [dict create \
+    setup [expr {[sta::worst_slack_cmd max] < 0}] \
+    hold [expr {[sta::worst_slack_cmd min] < 0}] \
+    slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count] \
+  ]
+  puts [format "repair: %s: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance misses" $label \
+    [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}] [dict get $misses slew] \
+    [dict get $misses capacitance]]
+  report_check_types -max_slew -max_capacitance -violators
+  return [tcl::mathop::+ {*}[dict values $misses]]
+}
 
 # Note where every pin of every net stands
 proc pin_places {} {
@@ -33,80 +50,179 @@ proc pin_places {} {
   }
   return $places
 }
-remove_fillers
-set before [pin_places]
 
 # Split the clock nets over the kit's fanout limit of 8
 #
 # The tree builder can leave a root with more children than that. Its loads are cut into groups along x, each behind
 # a buffer of its own.
-global_route -start_incremental
-set splits 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set loads {}
-  foreach pin [$net getITerms] {
-    if {[$pin isInputSignal]} {
-      lassign [[$pin getInst] getLocation] x y
-      lappend loads [list $x $y "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+proc split_clock_nets {} {
+  set block [ord::get_db_block]
+  set splits 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads {}
+    foreach pin [$net getITerms] {
+      if {[$pin isInputSignal]} {
+        lassign [[$pin getInst] getLocation] x y
+        lappend loads [list $x $y "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+      }
+    }
+    set count [llength $loads]
+    if {$count <= 8} {
+      continue
+    }
+    set groups [expr {($count + 7) / 8}]
+    set size [expr {($count + $groups - 1) / $groups}]
+    set loads [lsort -integer -index 0 $loads]
+    for {set first 0} {$first < $count} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group] / 1000.0}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group] / 1000.0}]
+      insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] \
+        -load_pins [lmap load $group {get_full_name [sta::find_pin [lindex $load 2]]}] -location [list $x $y] \
+        -buffer_name clkbuf_split_$::split_count
+      incr ::split_count
+      incr splits
     }
   }
-  set count [llength $loads]
-  if {$count <= 8} {
-    continue
-  }
-  set groups [expr {($count + 7) / 8}]
-  set size [expr {($count + $groups - 1) / $groups}]
-  set loads [lsort -integer -index 0 $loads]
-  for {set first 0} {$first < $count} {incr first $size} {
-    set group [lrange $loads $first [expr {$first + $size - 1}]]
-    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group] / 1000.0}]
-    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group] / 1000.0}]
-    insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] \
-      -load_pins [lmap load $group {get_full_name [sta::find_pin [lindex $load 2]]}] -location [list $x $y] \
-      -buffer_name clkbuf_split_$splits
-    incr splits
-  }
+  puts "repair: $splits buffers split clock nets over the fanout limit"
 }
-puts "repair: $splits buffers split clock nets over the fanout limit"
+set ::split_count 0
 
-# Repair slew, capacitance, setup and hold
-repair_design -slew_margin 30 -cap_margin 30
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
-detailed_placement
-check_placement -verbose
-
-# Take the wires off every net whose pins changed or moved, and route those nets again
-set rerouted 0
-dict for {name pins} [pin_places] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
-    continue
+# Route again the nets whose pins changed or moved, then repair the antennas of the new routes
+proc route_changed {before} {
+  global build_dir
+  set block [ord::get_db_block]
+  set rerouted 0
+  dict for {name pins} [pin_places] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+      continue
+    }
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
   }
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
-}
-puts "repair: $rerouted nets to route again"
-global_route -end_incremental
-detailed_route \
-  -output_drc $build_dir/reports/repair_drc.rpt \
-  -verbose 1
-
-# Repair the antennas of the new routes
-set rounds 0
-while {[check_antennas] > 0} {
-  if {[incr rounds] > 3} {
-    error "repair: antenna violations remain after three rounds of repair"
-  }
-  repair_antennas sg13g2_antennanp -ratio_margin 20
+  puts "repair: $rerouted nets to route again"
+  global_route -end_incremental
   detailed_route \
     -output_drc $build_dir/reports/repair_drc.rpt \
     -verbose 1
+  set rounds 0
+  while {[check_antennas] > 0} {
+    if {[incr rounds] > 3} {
+      error "repair: antenna violations remain after three rounds of repair"
+    }
+    repair_antennas sg13g2_antennanp -ratio_margin 20
+    detailed_route \
+      -output_drc $build_dir/reports/repair_drc.rpt \
+      -verbose 1
+  }
+}
+
+# Buffer the macro inputs that extraction finds slow
+#
+# Each macro input over 0.45 ns at the slow corner, three quarters of its 0.595 ns limit, gets a buffer of its own
+# just outside the macro edge that holds its pins. A repair of such a net alone can miss again, since the resizer
+# estimates the changed net from its placement and extraction gave these nets up to 1.8 times that slew.
+proc buffer_macro_inputs {round} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach pin [$inst getITerms] {
+      if {![$pin isInputSignal] || [$pin getNet] eq "NULL" || [[$pin getNet] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set sta_pin [sta::find_pin "[$inst getName]/[[$pin getMTerm] getName]"]
+      if {[get_property $sta_pin slew_max] <= 0.45} {
+        continue
+      }
+      set pin_box [$pin getBBox]
+      set x [$pin_box xCenter]
+      if {[$pin_box yCenter] - [$box yMin] < [$box yMax] - [$pin_box yCenter]} {
+        set y [expr {[$box yMin] - 6000}]
+      } else {
+        set y [expr {[$box yMax] + 6000}]
+      }
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name [get_nets -of_objects $sta_pin]] \
+        -load_pins [get_full_name $sta_pin] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name macro_input_${round}_$count
+      incr count
+    }
+  }
+  puts "repair: $count macro inputs buffered beside their macro"
+}
+
+# Repair in rounds, each on the parasitics extracted from the routes of the one before
+#
+# The resizer estimates the nets that it changes from their placement, which again undercounts those that run round
+# a macro: one round left 50 SRAM data inputs over their slew limit. So each round's routes are extracted once more,
+# and the repair goes on until the extracted design has no miss, for at most three rounds.
+remove_fillers
+read_extracted 8_route
+set stage 8_route
+set max_rounds 3
+for {set round 1} {$round <= $max_rounds} {incr round} {
+  if {[report_misses "round $round, before"] == 0 && $round > 1} {
+    break
+  }
+  set before [pin_places]
+  global_route -start_incremental
+  if {$round == 1} {
+    split_clock_nets
+  }
+
+  # Estimate the changed nets from placement and keep the extracted parasitics of the others
+  estimate_parasitics -placement
+  read_spef -corner slow $build_dir/${stage}_slow.spef
+  read_spef -corner fast $build_dir/${stage}_fast.spef
+  buffer_macro_inputs $round
+  repair_design -slew_margin 30 -cap_margin 30
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  repair_timing -hold -hold_margin 0.05
+  detailed_placement
+  check_placement -verbose
+  route_changed $before
+
+  # Extract the new routes for the next round, or for the last report
+  set stage 9_repair_[expr {$round + 1}]
+  write_db $build_dir/$stage.odb
+  read_extracted $stage
+}
+if {$round > $max_rounds} {
+  report_misses "after $max_rounds rounds"
+}
+
+# Make room for the kit update's replacements
+#
+# Antenna repair can put a diode in the padding of a replaced cell, and the placer lets padding hang past the end of
+# a row, so a few cells end up short of room. They or their neighbours are moved and their nets routed again, until
+# nothing moves.
+source [file join $flow_dir room.tcl]
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set before [pin_places]
+  global_route -start_incremental
+  if {![llength [make_room]]} {
+    global_route -end_incremental
+    break
+  }
+  route_changed $before
+  set stage 9_repair_room_$pass
+  write_db $build_dir/$stage.odb
+  read_extracted $stage
+  report_misses "after making room, pass $pass"
+}
+
+# Keep the last extraction for the clock-tree check
+foreach corner {slow fast} {
+  file copy -force $build_dir/${stage}_$corner.spef $build_dir/9_repair_$corner.spef
 }
 
 # Fill the rows with plain fill cells only
