@@ -82,4 +82,23 @@ Project scripts
      - Verilator on the placed netlist with cell models from the kit's Liberty, ``test_mode`` and ``scan_en`` high, 40 ns shift clocks. Each chain must have the length that the stitching recorded and pass a marker and 256 random bits intact.
      - A copy of the placed database with one scan input of chain 3 disconnected.
 
-The scan flush is two-state, does not check the order of registers within a chain and has been run on the placed database only.
+   * - ``scripts/check_floorplan.tcl``
+     - Outline, starting utilization of the L core (53% within 0.5 points), notch, macro halos, orientations and channels, pin sides, supplies, routing layers and the scan chains of a placed or final database.
+     - Macros turned and moved into the notch, pins moved, a cut scan link, a rectangular die and others (run record r04).
+   * - ``scripts/cell_count.tcl``
+     - Placed cells against the ceiling of 64,000.
+     - 40,000 buffers added (run record r04).
+   * - ``scripts/hold_area.tcl``
+     - Hold-buffer area against 2.5% of the cell area frozen and 8% after the kit update.
+     - 5,000 delay cells added (run record r04).
+   * - ``scripts/density.tcl``
+     - Free row beside every cell that the kit update replaces, against the width of its replacement.
+     - Neighbours pushed against an ``a22oi_1`` (run record r04), and the final database of commit 39f98ee's flow, where two delay cells were short.
+   * - ``scripts/clock_tree.tcl`` (``make clock_tree``)
+     - Insertion delay and skew of the ``core_clk`` and ``axil_clk`` registers at the slow and fast corners on the repair stage's last extraction, and the lead of every macro clock pin over the mean register arrival, which must be 0.35 to 0.85 ns at the slow corner.
+     - The final database of commit 39f98ee's flow, where the map cache's four clock pins led by 0.857 ns.
+   * - ``flow/views.sh`` (``make views``)
+     - Every hand-off view is written and not empty, the abstract's pins, layers and obstructions match the layout, and the clock-to-output of every output arc falls from slow to typical to fast.
+     - A missing final database, and an abstract written with the whole box obstructed.
+
+The scan flush is two-state and does not check the order of registers within a chain. The SDC sets no slew limit on clock paths, so no clock-pin slew script is needed.

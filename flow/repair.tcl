@@ -123,41 +123,71 @@ proc route_changed {before} {
   }
 }
 
-# Buffer the macro inputs that extraction finds slow
+# Strengthen the drivers of the macro pins that extraction finds slow or heavily loaded
 #
-# Each macro input over 0.45 ns at the slow corner, three quarters of its 0.595 ns limit, gets a buffer of its own
-# just outside the macro edge that holds its pins. A repair of such a net alone can miss again, since the resizer
-# estimates the changed net from its placement and extraction gave these nets up to 1.8 times that slew.
-proc buffer_macro_inputs {round} {
+# A macro input over 0.45 ns of slew at the slow corner (three quarters of its 0.595 ns limit) gets a 16x buffer
+# beside its driver. Such nets often come from the far side of the macro and run round its end, and the resizer,
+# which estimates a changed net from its placement, takes them for repaired at a fraction of their extracted length.
+# A buffer beside the macro pin would not help, because the rows there are full and the placer moved such buffers
+# up to 400 um away. Resizing the driver in place stops the estimator (EST-0104). A macro output with more than 0.048 pF of load (three
+# quarters of 0.064 pF) gets a buffer just outside the macro edge that holds its pins.
+proc strengthen_macro_pins {round} {
   set block [ord::get_db_block]
-  set count 0
+  set scene [sta::find_scene slow]
+  set buffered 0
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
     set box [$inst getBBox]
     foreach pin [$inst getITerms] {
-      if {![$pin isInputSignal] || [$pin getNet] eq "NULL" || [[$pin getNet] getSigType] ne "SIGNAL"} {
+      set net [$pin getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
         continue
       }
       set sta_pin [sta::find_pin "[$inst getName]/[[$pin getMTerm] getName]"]
-      if {[get_property $sta_pin slew_max] <= 0.45} {
+      set sta_net [get_nets -of_objects $sta_pin]
+
+      # Drive a slow input harder
+      if {[$pin isInputSignal]} {
+        if {[get_property $sta_pin slew_max] <= 0.45} {
+          continue
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+          }
+        }
+        if {$driver eq ""} {
+          continue
+        }
+        if {[[$driver getMaster] getName] in {sg13g2_buf_16 sg13g2_inv_16}} {
+          continue
+        }
+        lassign [$driver getLocation] x y
+        insert_buffer -buffer_cell sg13g2_buf_16 -net [get_full_name $sta_net] \
+          -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name macro_driver_${round}_$buffered
+        incr buffered
         continue
       }
-      set pin_box [$pin getBBox]
-      set x [$pin_box xCenter]
-      if {[$pin_box yCenter] - [$box yMin] < [$box yMax] - [$pin_box yCenter]} {
-        set y [expr {[$box yMin] - 6000}]
-      } else {
-        set y [expr {[$box yMax] + 6000}]
+
+      # Buffer a heavily loaded output beside the macro
+      if {[$pin isOutputSignal] && [$sta_net capacitance $scene max] > 0.048e-12} {
+        set pin_box [$pin getBBox]
+        if {[$pin_box yCenter] - [$box yMin] < [$box yMax] - [$pin_box yCenter]} {
+          set y [expr {[$box yMin] - 6000}]
+        } else {
+          set y [expr {[$box yMax] + 6000}]
+        }
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name $sta_net] \
+          -location [list [expr {[$pin_box xCenter] / 1000.0}] [expr {$y / 1000.0}]] \
+          -buffer_name macro_output_${round}_$buffered
+        incr buffered
       }
-      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name [get_nets -of_objects $sta_pin]] \
-        -load_pins [get_full_name $sta_pin] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-        -buffer_name macro_input_${round}_$count
-      incr count
     }
   }
-  puts "repair: $count macro inputs buffered beside their macro"
+  puts "repair: $buffered buffers added for macro pins"
 }
 
 # Repair in rounds, each on the parasitics extracted from the routes of the one before
@@ -183,7 +213,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   estimate_parasitics -placement
   read_spef -corner slow $build_dir/${stage}_slow.spef
   read_spef -corner fast $build_dir/${stage}_fast.spef
-  buffer_macro_inputs $round
+  strengthen_macro_pins $round
   repair_design -slew_margin 30 -cap_margin 30
   repair_timing -setup -setup_margin 0.05 -repair_tns 100
   repair_timing -hold -hold_margin 0.05
