@@ -136,3 +136,23 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 0
      - 557,576
      - 37,264
+   * - :doc:`r10_macro_slew` (three rounds, placement estimates)
+     - 0890742 repair stage, routes of 35c6a5d
+     - repair
+     - +0.096 (flow)
+     - 0
+     - +0.051 (flow)
+     - 0
+     - 0 router, 0 antenna
+     -
+     -
+   * - :doc:`r10_macro_slew` (driver buffers)
+     - 90b37e4 repair stage, routes of 35c6a5d
+     - repair
+     - +0.095 (flow)
+     - 0
+     - +0.038 (flow)
+     - 0
+     - 0 router, 0 antenna
+     - 558,676
+     - 37,187
