@@ -62,3 +62,26 @@ The block meets these external delays, counted from the mean clock arrival at it
      - ``axil_clk``
      - 7.8 ns
      - 7.8 ns
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the final layout to ``build/flow/views/``, next to the GDS (``build/flow/final.gds``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``fpr_engine.lef``
+     - Abstract with the die's bounding box, signal pins on Metal2 to Metal5 and the supply pins on TopMetal1. The L is obstructed from Metal1 to TopMetal1, and OVERLAP shapes give its outline. The notch and TopMetal2 are left to the chip.
+   * - ``fpr_engine_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - Timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C, each written in a session with one corner loaded.
+   * - ``fpr_engine.v``
+     - Final netlist without fill cells and without supply pins. The antenna diodes are kept.
+   * - ``fpr_engine_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - OpenRCX extraction with the kit's nominal rules, scaled by 1.12 and 0.88 for the slow and fast corners.
+   * - ``fpr_engine.sdc``
+     - Functional constraints as timed with the clock trees built.
+
+The timing models are written with ideal input drive, because a driving cell would add its delay to every arc and the chip times its own drivers. They carry no OCV derate. Their clock-to-output at the slow corner falls between flat timing without derates and with them, so flat timing of the netlist, SDC and SPEF is the safer check at the chip level. The written SDC ties the port budgets to an internal register pin (``-reference_pin``), so it applies to the netlist view and not to the timing models. The abstract marks the clock pins as signal pins and carries no antenna figures.

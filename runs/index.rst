@@ -156,3 +156,13 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 0 router, 0 antenna
      - 558,676
      - 37,187
+   * - :doc:`r11_clean_signoff`
+     - 90b37e4, clean clone
+     - whole sign-off
+     - +0.041
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 558,676
+     - 37,187

@@ -1,16 +1,16 @@
 name,figure,value
 fpr_engine,bench_row_cycles,524
 fpr_engine,bench_settle_ext_cycles,10
-fpr_engine,cell_area_um2,557576
+fpr_engine,cell_area_um2,558676
 fpr_engine,core_area_um2,2.92185e+06
 fpr_engine,die_area_um2,2.99799e+06
-fpr_engine,excepted_endpoints,1432
+fpr_engine,excepted_endpoints,1440
 fpr_engine,exceptions,8
-fpr_engine,hold_slack_ns,0.058371
+fpr_engine,hold_slack_ns,0.038093
 fpr_engine,max_delays_ns,66.04
 fpr_engine,period_ns,8.68
-fpr_engine,power_mw,19.5219
-fpr_engine,setup_slack_ns,0.111553
+fpr_engine,power_mw,19.4512
+fpr_engine,setup_slack_ns,0.040902
 fpr_engine,synth_cells,28467
-fpr_engine,timed_endpoints,15498
-fpr_engine,wire_length_um,2.04004e+06
+fpr_engine,timed_endpoints,15502
+fpr_engine,wire_length_um,2.00175e+06
