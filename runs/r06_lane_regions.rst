@@ -28,3 +28,22 @@ The regions were not kept. The lanes stand where the placer puts them (mean posi
      - 1625, 871
 
 The floorplan rule stays open. The lanes are 300 to 600 um from the corner, and the AFE inputs still meet their 3.5 ns budget.
+
+Lanes fenced in detailed placement
+----------------------------------
+
+A second trial, on the global placement of commit 90b37e4 in a scratch folder, left the filters free and fenced only the lanes, which take about 17,900 um2 each. Each lane's cells were mapped into a box of 65% fill at the notch corner, lanes 0 and 1 beside its left edge and lanes 2 and 3 above its top edge, and the boxes were made inclusive regions for the detailed placer. The global placer skipped its incremental mode because every cell was already placed, so the detailed placer did all the moving.
+
+::
+
+   total displacement     858723.6 u
+   max displacement          181.2 u
+   original HPWL         1611889.0 u
+   legalized HPWL        2356196.5 u
+   delta HPWL                   46 %
+   [INFO RSZ-0094] Found 141 endpoints with setup violations.
+        0* | ... |   -4.825 |     -358.4 | ... | u_leakage/gen_filter\[2\].u_filter.carry\[14\]$_DFF_P_/D
+   worst slack max -0.49
+   tns max -10.05
+
+The lanes reached 170 to 410 um from the corner (means 976, 634 to 1126, 977 um), but their filters stayed in the top arm, so every lane-to-filter net grew and the filter adders lost 4.8 ns before repair and were still 0.49 ns short after it, against +0.54 ns without the fences. The lanes and their filters only fit near the corner together, which needs the regions that diverge above. The trial was not kept.
