@@ -43,7 +43,7 @@ switch $step {
     }
     read_functional_constraints
 
-    # Write the constraints as the session holds them, since the sources need the sign-off helper to set the budgets
+    # Write the constraints as the session holds them, since the sources need the sign-off command's SDC procedures to set the budgets
     write_sdc -no_timestamp $views_dir/fpr_engine.sdc
   }
 
