@@ -260,4 +260,4 @@ FILTER_TAPS is 3. The placed design has 33,983 cells at that value, against 29,8
 Kit update
 ----------
 
-The kit update bans the drive-1 buffers and inverters, the delay cells and ``a22oi_1``, and adds 12% capacitance per unit length on Metal2 to Metal5. The placed design has 1,348 ``a22oi_1`` cells, whose replacement (an ``a221oi_1`` with a tied input, or three gates) needs up to 5.76 um of row. Each is padded by six sites at placement so that the replacement can legalize beside the cell it replaces. Hold repair must use no delay cells beyond what 2.5% of the cell area allows.
+The kit update bans the drive-1 buffers and inverters, the delay cells and ``a22oi_1``, and adds 12% capacitance per unit length on Metal2 to Metal5. The final design has 1,347 ``a22oi_1`` cells, whose replacement (an ``a221oi_1`` with a tied input, or three gates) needs up to 5.76 um of row, and 546 delay cells, whose replacement of about five ``buf_2`` needs 12 um. Each is padded on its right from placement to the last repair, so that the replacement can legalize beside the cell it replaces. After routing, a cell that still lacks its room (at the end of a row, or beside an antenna diode) is padded on both sides and placed again. Fill then takes the room, and an ECO removes fill before it places. Hold repair must use no delay cells beyond what 2.5% of the cell area allows.

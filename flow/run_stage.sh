@@ -14,9 +14,12 @@ done
 shift
 
 # Hash the inputs
+#
+# Files in the build folder are named relative to it, so that a build folder moved to another checkout keeps its
+# stamps.
 digest=$(
   for file in "${inputs[@]}"; do
-    echo "== $file"
+    echo "== ${file#"$BUILD_DIR"/}"
     cat "$file"
   done | sha256sum | cut -d' ' -f1
 )
