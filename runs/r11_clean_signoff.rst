@@ -74,3 +74,13 @@ The figures below are from that run. The clone has no lock folder beside it, so 
      - clean
 
 Setup slack fell by 71 ps, since the clock-tree stage changed after r09 and the repair now buffers 108 macro inputs. It is still met at every corner.
+
+The working checkout was then rebuilt with ``make final views`` at commit 2288e87, whose flow files match 90b37e4, and it gave the same database (37,187 cells, 558,676 um2). A second ``make final views`` kept every stage. The whole sign-off of that build, with the limits compared against the lock, read:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 2734 s
+   SIGNOFF PASS fpr_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with the same setup (+0.041 ns), hold (+0.038 ns) and power (19.5 mW) figures.

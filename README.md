@@ -2,7 +2,7 @@
 
 `fpr_engine` is the TFT fingerprint-panel readout engine of a display-integrated sensor controller, in IHP SG13G2 at 115.2 MHz. It sequences the gate lines of a 512 x 768 active-matrix panel, starts the AFE's conversions and turns each row burst into a corrected row of 12-bit pixels at four samples a cycle: dark and per-column baseline subtraction, per-pixel gain and a causal leakage filter across neighbouring columns whose weights adapt by sign-error feedback against shielded reference columns. It holds eight SRAM macros and about 37,000 placed cells in an L-shaped outline around the AFE's ADC bank.
 
-**Status: SIGNOFF PASS** on the clean rebuild of commit 90b37e4, judged with the configuration of commit c781294, which differs only in its pending list (run record r11). The RTL is frozen at commit b3cc6c5, and the outline is fixed at 2120.64 x 1413.72 um (2,997,986 um2). `make signoff` rebuilt the design from a clean checkout of commit 90b37e4 to GDS and the hand-off views, and the whole sign-off of that build passes in both modes at every corner. The lane placement near the notch corner stays open as a floorplan item of the project's own.
+**Status: SIGNOFF PASS** on the clean rebuild of commit 90b37e4, judged with the configuration of commit c781294, which differs only in its pending list, and again on the rebuild of commit 2288e87 with the limits compared against the lock (run record r11). The RTL is frozen at commit b3cc6c5, and the outline is fixed at 2120.64 x 1413.72 um (2,997,986 um2). `make signoff` rebuilt the design from a clean checkout of commit 90b37e4 to GDS and the hand-off views, and the whole sign-off of that build passes in both modes at every corner. The lane placement near the notch corner stays open as a floorplan item of the project's own.
 
 ![Final layout](runs/layout.png)
 
