@@ -247,6 +247,8 @@ The top-edge pins (AXI4-Lite, both streams, clocks, resets and test) stand at a 
 
 Rows are cut 10 um around every macro, and the notch has no rows, grid or routing.
 
+The four correction lanes belong at the notch corner, where the AFE pins enter. Each lane takes its AFE samples there, and its column filter in the leakage estimator takes the lane's output, so a lane and its filter are placed as one group. Together they hold about 190,000 um2 of cells, which at the placement density of 0.6 fill 317,000 um2, a quarter disc of 635 um radius round the corner. The centre of each lane's cells must therefore lie within 635 um of the notch corner, and the floorplan check holds the placed and the final database to that. Regions or fences are not used for the lanes, because the global placer diverges with regions on the L core, and lanes fenced without their filters lengthen every lane-to-filter net (run record Lane regions near the notch corner).
+
 Power grid
 ----------
 

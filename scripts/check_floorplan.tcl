@@ -13,6 +13,7 @@ set aspect_tolerance 0.002
 set halo 10.0
 set channel_min 60.0
 set afe_reach 150.0
+set lane_reach 635.0
 
 set failures 0
 proc check {item passed detail} {
@@ -266,6 +267,67 @@ foreach term [$block getBTerms] {
 check pins [expr {[llength $misplaced] == 0}] [expr {[llength $misplaced] ? [some $misplaced] :
   "[dict get $counts top] on the top edge, none above a macro, [dict get $counts left] on the left edge,\
   [dict get $counts notch] on the notch within $afe_reach um of its corner"}]
+
+# Lanes near the notch corner
+#
+# The four lanes with their column filters take about 190,000 um2, which at the placement density of 0.6 fills a
+# quarter disc of 635 um radius round the corner, so the centre of each lane's cells must lie within that radius.
+set lane_sums [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^gen_lane\\?\[(\d)\\?\]\.u_lane/} [$inst getName] -> lane] || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend lane_sums $lane [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+set lane_faults {}
+set lane_reaches {}
+for {set lane 0} {$lane < 4} {incr lane} {
+  if {![dict exists $lane_sums $lane]} {
+    lappend lane_faults "lane $lane has no placed cells"
+    continue
+  }
+  set centres [dict get $lane_sums $lane]
+  set x [expr {[tcl::mathop::+ {*}[lmap centre $centres {lindex $centre 0}]] / [llength $centres]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap centre $centres {lindex $centre 1}]] / [llength $centres]}]
+  set reach [microns [expr {hypot($x - $notch_x, $y - $notch_y)}]]
+  lappend lane_reaches [format %.0f $reach]
+  if {$reach > $lane_reach} {
+    lappend lane_faults [format "lane %d centre %.0f um from the notch corner" $lane $reach]
+  }
+}
+check lanes [expr {[llength $lane_faults] == 0}] [expr {[llength $lane_faults] ? [some $lane_faults] :
+  "lane centres [join $lane_reaches {, }] um from the notch corner, within $lane_reach um"}]
+
+# Macros as frozen
+#
+# With FROZEN_DEF set, every macro must keep the place and orientation that the frozen database gives it.
+if {[info exists ::env(FROZEN_DEF)]} {
+  set handle [open $::env(FROZEN_DEF)]
+  set frozen_macros [dict create]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*-\s+(\S+)\s+(RM_IHPSG13_\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} $line -> name master x y orient]} {
+      dict set frozen_macros $name [list $master $x $y $orient]
+    }
+  }
+  close $handle
+  set moved_macros {}
+  set def_orients {N R0 FN MY S R180 FS MX}
+  foreach macro $macros {
+    set name [$macro getName]
+    if {![dict exists $frozen_macros $name]} {
+      lappend moved_macros "$name is not in the frozen database"
+      continue
+    }
+    lassign [dict get $frozen_macros $name] master x y orient
+    set orient [dict get $def_orients $orient]
+    if {[[$macro getMaster] getName] ne $master || [$macro getLocation] ne [list $x $y] || [$macro getOrient] ne $orient} {
+      lappend moved_macros "$name at [$macro getLocation] [$macro getOrient], frozen at $x $y $orient"
+    }
+  }
+  check frozen_macros [expr {[dict size $frozen_macros] == 8 && [llength $moved_macros] == 0}] \
+    [expr {[llength $moved_macros] ? [some $moved_macros] : "[dict size $frozen_macros] macros where the frozen database has them"}]
+}
 
 # Supplies
 set supply_faults {}
