@@ -63,25 +63,432 @@ The block meets these external delays, counted from the mean clock arrival at it
      - 7.8 ns
      - 7.8 ns
 
+AFE and gate-driver pins
+------------------------
+
+The AFE pins stand at the notch corner. ``afe_valid``, ``afe_convert``, the sample count and lanes 1 and 0 run down the notch's left side on Metal3, and lanes 2 and 3 run along its top side on Metal4. The gate strobes leave on Metal3 down the left edge. The table gives each pin's centre in block coordinates, numbered from the top down a side and from the left along a top side. The interface document, section Ports, gives what each pin carries.
+
+The table is generated from the frozen database by ``python3 scripts/pin_table.py write build/flow/final.odb``, so do not edit it by hand. ``python3 scripts/pin_table.py check DATABASE`` compares a database with the table, and ``check FIRST SECOND`` compares two databases with each other, for example the frozen and the ECO database. Either fails on any difference in edge, order, layer or position. ``flow/views.sh`` runs the first form on the database whose views it writes, so a set of views is never written for a database whose AFE or gate-driver pins have moved.
+
+.. pin table begin, written by scripts/pin_table.py from build/flow/final.odb
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Order
+     - Pin
+     - Layer
+     - x (um)
+     - y (um)
+   * - Notch, left side
+     - 1
+     - ``afe_valid``
+     - Metal3
+     - 1059.82
+     - 694.68
+   * - Notch, left side
+     - 2
+     - ``afe_convert``
+     - Metal3
+     - 1059.82
+     - 692.76
+   * - Notch, left side
+     - 3
+     - ``afe_samples[0]``
+     - Metal3
+     - 1059.82
+     - 690.84
+   * - Notch, left side
+     - 4
+     - ``afe_samples[1]``
+     - Metal3
+     - 1059.82
+     - 688.92
+   * - Notch, left side
+     - 5
+     - ``afe_sample[23]``
+     - Metal3
+     - 1059.82
+     - 687.00
+   * - Notch, left side
+     - 6
+     - ``afe_sample[22]``
+     - Metal3
+     - 1059.82
+     - 685.08
+   * - Notch, left side
+     - 7
+     - ``afe_sample[21]``
+     - Metal3
+     - 1059.82
+     - 683.16
+   * - Notch, left side
+     - 8
+     - ``afe_sample[20]``
+     - Metal3
+     - 1059.82
+     - 681.24
+   * - Notch, left side
+     - 9
+     - ``afe_sample[19]``
+     - Metal3
+     - 1059.82
+     - 679.32
+   * - Notch, left side
+     - 10
+     - ``afe_sample[18]``
+     - Metal3
+     - 1059.82
+     - 677.40
+   * - Notch, left side
+     - 11
+     - ``afe_sample[17]``
+     - Metal3
+     - 1059.82
+     - 675.48
+   * - Notch, left side
+     - 12
+     - ``afe_sample[16]``
+     - Metal3
+     - 1059.82
+     - 673.56
+   * - Notch, left side
+     - 13
+     - ``afe_sample[15]``
+     - Metal3
+     - 1059.82
+     - 671.64
+   * - Notch, left side
+     - 14
+     - ``afe_sample[14]``
+     - Metal3
+     - 1059.82
+     - 669.72
+   * - Notch, left side
+     - 15
+     - ``afe_sample[13]``
+     - Metal3
+     - 1059.82
+     - 667.80
+   * - Notch, left side
+     - 16
+     - ``afe_sample[12]``
+     - Metal3
+     - 1059.82
+     - 665.88
+   * - Notch, left side
+     - 17
+     - ``afe_sample[11]``
+     - Metal3
+     - 1059.82
+     - 663.96
+   * - Notch, left side
+     - 18
+     - ``afe_sample[10]``
+     - Metal3
+     - 1059.82
+     - 662.04
+   * - Notch, left side
+     - 19
+     - ``afe_sample[9]``
+     - Metal3
+     - 1059.82
+     - 660.12
+   * - Notch, left side
+     - 20
+     - ``afe_sample[8]``
+     - Metal3
+     - 1059.82
+     - 658.20
+   * - Notch, left side
+     - 21
+     - ``afe_sample[7]``
+     - Metal3
+     - 1059.82
+     - 656.28
+   * - Notch, left side
+     - 22
+     - ``afe_sample[6]``
+     - Metal3
+     - 1059.82
+     - 654.36
+   * - Notch, left side
+     - 23
+     - ``afe_sample[5]``
+     - Metal3
+     - 1059.82
+     - 652.44
+   * - Notch, left side
+     - 24
+     - ``afe_sample[4]``
+     - Metal3
+     - 1059.82
+     - 650.52
+   * - Notch, left side
+     - 25
+     - ``afe_sample[3]``
+     - Metal3
+     - 1059.82
+     - 648.60
+   * - Notch, left side
+     - 26
+     - ``afe_sample[2]``
+     - Metal3
+     - 1059.82
+     - 646.68
+   * - Notch, left side
+     - 27
+     - ``afe_sample[1]``
+     - Metal3
+     - 1059.82
+     - 644.76
+   * - Notch, left side
+     - 28
+     - ``afe_sample[0]``
+     - Metal3
+     - 1059.82
+     - 642.84
+   * - Notch, top side
+     - 1
+     - ``afe_sample[24]``
+     - Metal4
+     - 1072.32
+     - 707.36
+   * - Notch, top side
+     - 2
+     - ``afe_sample[25]``
+     - Metal4
+     - 1074.24
+     - 707.36
+   * - Notch, top side
+     - 3
+     - ``afe_sample[26]``
+     - Metal4
+     - 1076.16
+     - 707.36
+   * - Notch, top side
+     - 4
+     - ``afe_sample[27]``
+     - Metal4
+     - 1078.08
+     - 707.36
+   * - Notch, top side
+     - 5
+     - ``afe_sample[28]``
+     - Metal4
+     - 1080.00
+     - 707.36
+   * - Notch, top side
+     - 6
+     - ``afe_sample[29]``
+     - Metal4
+     - 1081.92
+     - 707.36
+   * - Notch, top side
+     - 7
+     - ``afe_sample[30]``
+     - Metal4
+     - 1083.84
+     - 707.36
+   * - Notch, top side
+     - 8
+     - ``afe_sample[31]``
+     - Metal4
+     - 1085.76
+     - 707.36
+   * - Notch, top side
+     - 9
+     - ``afe_sample[32]``
+     - Metal4
+     - 1087.68
+     - 707.36
+   * - Notch, top side
+     - 10
+     - ``afe_sample[33]``
+     - Metal4
+     - 1089.60
+     - 707.36
+   * - Notch, top side
+     - 11
+     - ``afe_sample[34]``
+     - Metal4
+     - 1091.52
+     - 707.36
+   * - Notch, top side
+     - 12
+     - ``afe_sample[35]``
+     - Metal4
+     - 1093.44
+     - 707.36
+   * - Notch, top side
+     - 13
+     - ``afe_sample[36]``
+     - Metal4
+     - 1095.36
+     - 707.36
+   * - Notch, top side
+     - 14
+     - ``afe_sample[37]``
+     - Metal4
+     - 1097.28
+     - 707.36
+   * - Notch, top side
+     - 15
+     - ``afe_sample[38]``
+     - Metal4
+     - 1099.20
+     - 707.36
+   * - Notch, top side
+     - 16
+     - ``afe_sample[39]``
+     - Metal4
+     - 1101.12
+     - 707.36
+   * - Notch, top side
+     - 17
+     - ``afe_sample[40]``
+     - Metal4
+     - 1103.04
+     - 707.36
+   * - Notch, top side
+     - 18
+     - ``afe_sample[41]``
+     - Metal4
+     - 1104.96
+     - 707.36
+   * - Notch, top side
+     - 19
+     - ``afe_sample[42]``
+     - Metal4
+     - 1106.88
+     - 707.36
+   * - Notch, top side
+     - 20
+     - ``afe_sample[43]``
+     - Metal4
+     - 1108.80
+     - 707.36
+   * - Notch, top side
+     - 21
+     - ``afe_sample[44]``
+     - Metal4
+     - 1110.72
+     - 707.36
+   * - Notch, top side
+     - 22
+     - ``afe_sample[45]``
+     - Metal4
+     - 1112.64
+     - 707.36
+   * - Notch, top side
+     - 23
+     - ``afe_sample[46]``
+     - Metal4
+     - 1114.56
+     - 707.36
+   * - Notch, top side
+     - 24
+     - ``afe_sample[47]``
+     - Metal4
+     - 1116.48
+     - 707.36
+   * - Left edge
+     - 1
+     - ``gate_start``
+     - Metal3
+     - 0.50
+     - 359.10
+   * - Left edge
+     - 2
+     - ``gate_shift``
+     - Metal3
+     - 0.50
+     - 357.18
+   * - Left edge
+     - 3
+     - ``gate_group_en[0]``
+     - Metal3
+     - 0.50
+     - 355.26
+   * - Left edge
+     - 4
+     - ``gate_group_en[1]``
+     - Metal3
+     - 0.50
+     - 353.34
+   * - Left edge
+     - 5
+     - ``gate_group_en[2]``
+     - Metal3
+     - 0.50
+     - 351.42
+   * - Left edge
+     - 6
+     - ``gate_group_en[3]``
+     - Metal3
+     - 0.50
+     - 349.50
+   * - Left edge
+     - 7
+     - ``gate_settle_ext``
+     - Metal3
+     - 0.50
+     - 347.58
+
+.. pin table end
+
 Hand-off views
 --------------
 
-``make views`` writes the views of the final layout to ``build/flow/views/``, next to the GDS (``build/flow/final.gds``).
+Each database is handed over as GDS, LEF, Liberty, netlist, SPEF and SDC. ``make views`` writes the views of the frozen database to ``build/flow/views/``. The views of the ECO database are written to ``build/eco/views/`` from ``build/eco/final.odb`` with the updated kit, whose standard-cell Liberty and extraction rules replace the installed kit's (``flow/views.sh`` with ``VIEWS_DB``, ``VIEWS_GDS``, ``KIT_DIR`` and ``VIEWS_DIR`` set). Both sets take the LEFs and the SRAM views from the installed kit.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Contents
+     - Used for
+   * - ``fpr_engine.gds``
+     - Copy of the database's layout.
+     - DRC and LVS of the chip
    * - ``fpr_engine.lef``
-     - Abstract with the die's bounding box, signal pins on Metal2 to Metal5 and the supply pins on TopMetal1. The L is obstructed from Metal1 to TopMetal1, and OVERLAP shapes give its outline. The notch and TopMetal2 are left to the chip.
+     - Abstract with the die's bounding box, signal pins on Metal2 to Metal5 and the supply pins on TopMetal1. The L is obstructed from Metal1 to TopMetal1, and OVERLAP shapes give its outline. The notch and TopMetal2 are left to the chip. ``core_clk`` and ``axil_clk`` are ``USE CLOCK``. Every input carries the gate area and every output the diffusion area of the cell pins on its net, from the kit's cell LEF.
+     - Placement, routing and antenna checks
    * - ``fpr_engine_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - Timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C, each written in a session with one corner loaded.
+     - Top-level timing
+   * - ``fpr_engine_model_slow.sdc``, ``_typ.sdc``, ``_fast.sdc``
+     - Constraints for the timing model of the same corner, with the port budgets against the clock ports.
+     - Top-level timing
    * - ``fpr_engine.v``
      - Final netlist without fill cells and without supply pins. The antenna diodes are kept.
+     - Flat timing, LVS
    * - ``fpr_engine_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - OpenRCX extraction with the kit's nominal rules, scaled by 1.12 and 0.88 for the slow and fast corners.
+     - Flat timing
    * - ``fpr_engine.sdc``
-     - Functional constraints as timed with the clock trees built.
+     - Functional constraints as timed with the clock trees built. The port budgets are tied to an internal register clock pin (``-reference_pin``).
+     - Flat timing
 
-The timing models are written with ideal input drive, because a driving cell would add its delay to every arc and the chip times its own drivers. They carry no OCV derate. Their clock-to-output at the slow corner falls between flat timing without derates and with them, so flat timing of the netlist, SDC and SPEF is the safer check at the chip level. The written SDC ties the port budgets to an internal register pin (``-reference_pin``), so it applies to the netlist view and not to the timing models. The abstract marks the clock pins as signal pins and carries no antenna figures.
+Place and route the chip with the LEF, time it with the Liberty models and the model SDC of each corner, time it flat with the netlist, the SPEF and the netlist SDC, and run DRC and LVS with the GDS. Check the ECO set in the same way as the frozen one. Its LEF pins and the pin table above must not change.
+
+The netlist SDC serves the netlist alone, because its reference pins do not exist in the models. The models' arcs start at the clock ports, so they contain the clock tree's insertion delay. Each model SDC therefore gives the budgets with a plain ``-clock`` and moves them by the mean clock arrival at the registers at its corner, with the port driving cells in place. An input delay grows and an output delay shrinks by that amount, and the reset bounds are shortened by it because the models' recovery arcs contain it too. Each model SDC states its insertion delays in its header. For the frozen database (``flow/views.sh`` on ``build/flow/final.odb``) they are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk``
+     - ``axil_clk``
+   * - slow
+     - 2.073 ns
+     - 2.169 ns
+   * - typ
+     - 1.327 ns
+     - 1.363 ns
+   * - fast
+     - 0.911 ns
+     - 0.927 ns
+
+The timing models are written with ideal input drive, because a driving cell would add its delay to every arc and the chip times its own drivers. They carry no OCV derate, since the models are written without the session's derates. The model SDC keeps the block's derates (0.95 early and 1.05 late on cell and net delays), and your timer applies them to each model arc as a whole, insertion delay included. Flat timing of the netlist, SPEF and netlist SDC derates the clock and data paths separately, so it remains the reference check at the chip level.

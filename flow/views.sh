@@ -3,12 +3,18 @@
 set -euo pipefail
 
 : "${BUILD_DIR:?}" "${VIEWS_DIR:?}"
+export VIEWS_DB=${VIEWS_DB:-$BUILD_DIR/final.odb}
+export KIT_DIR=${KIT_DIR:-}
+gds=${VIEWS_GDS:-$BUILD_DIR/final.gds}
+logs=$VIEWS_DIR/logs
 openroad=(openroad -no_init -no_splash -exit -threads "${NUM_CORES:-4}")
-mkdir -p "$VIEWS_DIR" "$BUILD_DIR/logs"
+mkdir -p "$VIEWS_DIR" "$logs"
+echo "views: $VIEWS_DB with ${KIT_DIR:-the installed kit} into $VIEWS_DIR"
 
 # Remove the views of an earlier run
-views=(fpr_engine_slow.spef fpr_engine_typ.spef fpr_engine_fast.spef fpr_engine.sdc fpr_engine.v fpr_engine.lef
-  fpr_engine_slow.lib fpr_engine_typ.lib fpr_engine_fast.lib)
+views=(fpr_engine.gds fpr_engine_slow.spef fpr_engine_typ.spef fpr_engine_fast.spef fpr_engine.sdc fpr_engine.v
+  fpr_engine.lef fpr_engine_slow.lib fpr_engine_typ.lib fpr_engine_fast.lib fpr_engine_model_slow.sdc
+  fpr_engine_model_typ.sdc fpr_engine_model_fast.sdc)
 for view in "${views[@]}"; do
   rm -f "$VIEWS_DIR/$view"
 done
@@ -19,9 +25,15 @@ run() {
   shift
   local start=$SECONDS
   echo "views: $name"
-  env "$@" "${openroad[@]}" flow/views.tcl 2>&1 | tee "$BUILD_DIR/logs/views_$name.log"
+  env "$@" "${openroad[@]}" flow/views.tcl 2>&1 | tee "$logs/views_$name.log"
   echo "views: $name done in $((SECONDS - start)) s"
 }
+
+# Check that the AFE and gate-driver pins stand as the integration notes list them
+python3 scripts/pin_table.py check "$VIEWS_DB"
+
+# Copy the layout
+cp "$gds" "$VIEWS_DIR/fpr_engine.gds"
 
 run spef VIEWS_STEP=extract
 run sdc VIEWS_STEP=sdc
@@ -55,7 +67,7 @@ clock_to_output() {
 
 # Check that the corners are in order on every output arc
 if ((status == 0)); then
-  corners=$BUILD_DIR/logs/views_corners.txt
+  corners=$logs/views_corners.txt
   join <(clock_to_output slow) <(clock_to_output typ) | join - <(clock_to_output fast) > "$corners"
   awk '!($4 < $3 && $3 < $2) { print "views: out of order:", $0 }' "$corners"
   arcs=$(wc -l < "$corners")
