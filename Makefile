@@ -22,7 +22,9 @@ CONSTRAINTS = constraints/fpr_engine.flow.sdc constraints/fpr_engine.func.sdc co
 STAGE = flow/run_stage.sh
 
 .PHONY: synth floorplan scan pdn global_place place cts route repair final layout_image signoff ci checks clean_flow \
-  function early flow_ci reset_xcheck scan_flush clock_tree views
+  function early flow_ci reset_xcheck scan_flush clock_tree views \
+  kit eco_ban eco_repair eco_final eco eco_views eco_changes \
+  checks_frozen checks_eco signoff_frozen signoff_eco worst_paths worst_paths_eco
 
 synth:
 	@test -n "$(strip $(RTL_FILES))" || { echo "synth: no RTL files"; exit 1; }
@@ -71,10 +73,49 @@ final: repair
 	  klayout -zz -r flow/stream.py -rd in_def=$(BUILD_DIR)/final.def -rd out_gds=$(BUILD_DIR)/final.gds'
 
 # Write the hand-off views of the final layout
+VIEWS_INPUTS = flow/load.tcl flow/views.tcl flow/views.sh scripts/pin_table.py doc/integration.rst $(CONSTRAINTS)
 views: final
-	@$(STAGE) views $(BUILD_DIR)/views/fpr_engine_fast.lib $(BUILD_DIR)/final.stamp flow/load.tcl flow/views.tcl \
-	  flow/views.sh $(CONSTRAINTS) -- \
+	@$(STAGE) views $(BUILD_DIR)/views/fpr_engine_fast.lib $(BUILD_DIR)/final.stamp $(VIEWS_INPUTS) -- \
 	  env VIEWS_DIR=$(BUILD_DIR)/views flow/views.sh
+
+# Kit update, applied to a copy of the installed kit
+KIT_DIR := $(abspath build/kit)
+kit:
+	@mkdir -p $(KIT_DIR)
+	@env BUILD_DIR=$(KIT_DIR) $(STAGE) kit $(KIT_DIR)/IHP_rcx_patterns.rules eco/kit_update.py -- \
+	  python3 eco/kit_update.py $(KIT_DIR)
+
+# ECO on the frozen final database with the updated kit
+ECO_DIR := $(abspath build/eco)
+ECO_ENV = env BUILD_DIR=$(ECO_DIR) KIT_DIR=$(KIT_DIR) FROZEN_DIR=$(BUILD_DIR)
+ECO_STAGE = $(ECO_ENV) $(STAGE)
+ECO_SCRIPTS = flow/load.tcl flow/repair.tcl eco/load.tcl eco/common.tcl eco/extract.tcl
+
+eco_ban: final kit
+	@mkdir -p $(ECO_DIR)
+	@$(ECO_STAGE) eco_ban $(ECO_DIR)/1_ban.odb $(BUILD_DIR)/final.stamp $(KIT_DIR)/kit.stamp $(ECO_SCRIPTS) \
+	  eco/ban.tcl -- $(OPENROAD) eco/ban.tcl
+
+eco_repair: eco_ban
+	@$(ECO_STAGE) eco_repair $(ECO_DIR)/9_repair.odb $(ECO_DIR)/eco_ban.stamp $(ECO_SCRIPTS) eco/repair.tcl -- \
+	  $(OPENROAD) eco/repair.tcl
+
+eco_final: eco_repair
+	@$(ECO_STAGE) final $(ECO_DIR)/final.gds $(ECO_DIR)/eco_repair.stamp flow/load.tcl flow/final.tcl flow/stream.py -- \
+	  sh -c '$(OPENROAD) flow/final.tcl && \
+	  klayout -zz -r flow/stream.py -rd in_def=$(ECO_DIR)/final.def -rd out_gds=$(ECO_DIR)/final.gds'
+
+# Write the hand-off views of the ECO database with the updated kit
+eco_views: eco_final
+	@$(ECO_STAGE) views $(ECO_DIR)/views/fpr_engine_fast.lib $(ECO_DIR)/final.stamp $(KIT_DIR)/kit.stamp \
+	  $(VIEWS_INPUTS) -- env VIEWS_DIR=$(ECO_DIR)/views flow/views.sh
+
+# Report every instance that the ECO added, removed, resized or moved, with its reason
+eco_changes: eco_final
+	python3 eco/changes.py $(BUILD_DIR)/final.def $(ECO_DIR)/final.def $(ECO_DIR)/reports/changed_instances.tsv \
+	  $(ECO_DIR)/changes_ban.tsv $(ECO_DIR)/changes_repair.tsv
+
+eco: eco_final eco_changes
 
 layout_image: final
 	@mkdir -p runs
@@ -93,6 +134,19 @@ clock_tree: final
 	CHECK_DB=$(BUILD_DIR)/final.odb SPEF_SLOW=$(BUILD_DIR)/9_repair_slow.spef SPEF_FAST=$(BUILD_DIR)/9_repair_fast.spef \
 	  $(OPENROAD) scripts/clock_tree.tcl
 
+# Report the worst paths of the final layout at each corner and mode, with the last extraction of the repair stage
+WORST_PATHS = for corner in slow fast; do for mode in func shift; do \
+	  CHECK_DB=$$dir/final.odb SPEF=$$dir/9_repair_$$corner.spef CORNER=$$corner MODE=$$mode \
+	  $(OPENROAD) scripts/worst_paths.tcl > $$dir/reports/worst_$${corner}_$$mode.rpt 2>&1 || \
+	  { tail -3 $$dir/reports/worst_$${corner}_$$mode.rpt; exit 1; }; \
+	  echo "worst_paths: $$corner $$mode" && grep -m1 "^worst_paths: *[+-][0-9]" $$dir/reports/worst_$${corner}_$$mode.rpt || true; done; done
+worst_paths: final
+	@mkdir -p $(BUILD_DIR)/reports
+	@dir=$(BUILD_DIR); $(WORST_PATHS)
+
+worst_paths_eco: eco_final
+	@dir=$(ECO_DIR); export KIT_DIR=$(KIT_DIR); $(WORST_PATHS)
+
 # Check that no control output is unknown after both resets
 CHECK_DIR ?= build/checks
 reset_xcheck:
@@ -102,20 +156,51 @@ reset_xcheck:
 scan_flush: place
 	scripts/scan_flush.sh $(BUILD_DIR)/6_place.odb $(BUILD_DIR)/scan_chains.txt $(CHECK_DIR)/scan_flush
 
-# Rebuild the layout from the RTL, judge it, and run the project's own checks; fail at the end if any failed
-signoff:
-	$(MAKE) clean_flow
-	$(MAKE) final views
+# Own checks of the frozen database, each run even when one before it fails
+checks_frozen: final
 	@status=0; \
 	for script in check_floorplan cell_count density hold_area; do \
-	  $(OPENROAD) -db $(BUILD_DIR)/final.odb scripts/$$script.tcl || { echo "signoff: $$script failed"; status=1; }; \
+	  $(OPENROAD) -db $(BUILD_DIR)/final.odb scripts/$$script.tcl || { echo "checks_frozen: $$script failed"; status=1; }; \
 	done; \
-	$(MAKE) clock_tree || { echo "signoff: clock_tree failed"; status=1; }; \
-	scripts/reset_xcheck.sh $(CHECK_DIR)/reset_xcheck || { echo "signoff: reset_xcheck failed"; status=1; }; \
+	$(MAKE) clock_tree || { echo "checks_frozen: clock_tree failed"; status=1; }; \
 	scripts/scan_flush.sh $(BUILD_DIR)/final.odb $(BUILD_DIR)/scan_chains.txt $(CHECK_DIR)/scan_flush || \
-	  { echo "signoff: scan_flush failed"; status=1; }; \
-	$(SIGNOFF) --record --out build/signoff/full || status=1; \
+	  { echo "checks_frozen: scan_flush failed"; status=1; }; \
+	$(MAKE) worst_paths || { echo "checks_frozen: worst_paths failed"; status=1; }; \
 	exit $$status
+
+# Own checks of the ECO database against the frozen one
+#
+# The density check is left out, because it measures the room kept for the kit update, which the ECO has used.
+checks_eco: eco
+	@status=0; \
+	$(OPENROAD) -db $(ECO_DIR)/final.odb scripts/banned_cells.tcl || { echo "checks_eco: banned_cells failed"; status=1; }; \
+	$(OPENROAD) -db $(ECO_DIR)/final.odb scripts/cell_count.tcl || { echo "checks_eco: cell_count failed"; status=1; }; \
+	env HOLD_BUDGET_PCT=8 $(OPENROAD) -db $(ECO_DIR)/final.odb scripts/hold_area.tcl || \
+	  { echo "checks_eco: hold_area failed"; status=1; }; \
+	env FROZEN_DEF=$(BUILD_DIR)/final.def $(OPENROAD) -db $(ECO_DIR)/final.odb scripts/check_floorplan.tcl || \
+	  { echo "checks_eco: check_floorplan failed"; status=1; }; \
+	python3 scripts/pin_table.py check $(BUILD_DIR)/final.odb $(ECO_DIR)/final.odb || \
+	  { echo "checks_eco: pin_table failed"; status=1; }; \
+	$(ECO_ENV) CHECK_DB=$(ECO_DIR)/final.odb SPEF_SLOW=$(ECO_DIR)/9_repair_slow.spef \
+	  SPEF_FAST=$(ECO_DIR)/9_repair_fast.spef $(OPENROAD) scripts/clock_tree.tcl || \
+	  { echo "checks_eco: clock_tree failed"; status=1; }; \
+	scripts/scan_flush.sh $(ECO_DIR)/final.odb $(BUILD_DIR)/scan_chains.txt $(CHECK_DIR)/scan_flush_eco || \
+	  { echo "checks_eco: scan_flush failed"; status=1; }; \
+	$(MAKE) worst_paths_eco || { echo "checks_eco: worst_paths failed"; status=1; }; \
+	exit $$status
+
+# Judge each database with the sign-off command and record its figures
+signoff_frozen: views
+	$(SIGNOFF) --record --out build/signoff/full
+
+signoff_eco: eco_views
+	signoff run signoff/fpr_engine_eco.toml -j $(NUM_CORES) --record --out build/signoff/eco
+
+# Rebuild both databases from the RTL, judge them, and run the project's own checks; fail at the end if any failed
+signoff:
+	$(MAKE) clean_flow
+	$(MAKE) final
+	$(MAKE) -k -j3 -Otarget signoff_frozen signoff_eco checks_frozen checks_eco reset_xcheck
 
 # Check the RTL, the testbench and the mutants
 SIGNOFF = signoff run signoff/fpr_engine.toml -j $(NUM_CORES)
@@ -138,4 +223,4 @@ flow_ci: place
 ci: function flow_ci early
 
 clean_flow:
-	rm -rf $(BUILD_DIR)
+	rm -rf $(BUILD_DIR) $(KIT_DIR) $(ECO_DIR)

@@ -262,4 +262,6 @@ FILTER_TAPS is 3. The placed design has 33,983 cells at that value, against 29,8
 Kit update
 ----------
 
-The kit update bans the drive-1 buffers and inverters, the delay cells and ``a22oi_1``, and adds 12% capacitance per unit length on Metal2 to Metal5. The final design has 1,347 ``a22oi_1`` cells, whose replacement (an ``a221oi_1`` with a tied input, or three gates) needs up to 5.76 um of row, and 546 delay cells, whose replacement of about five ``buf_2`` needs 12 um. Each is padded on its right from placement to the last repair, so that the replacement can legalize beside the cell it replaces. After routing, a cell that still lacks its room (at the end of a row, or beside an antenna diode) is padded on both sides and placed again. Fill then takes the room, and an ECO removes fill before it places. Hold repair must use no delay cells beyond what 2.5% of the cell area allows.
+The foundry's late release bans ``sg13g2_buf_1``, ``sg13g2_inv_1``, the delay cells ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1`` and ``sg13g2_dlygate4sd3_1``, and ``sg13g2_a22oi_1``. It also raises the wire capacitance per unit length by 12% on Metal2 to Metal5. ``eco/kit_update.py`` (``make kit``) applies it to a copy of the installed kit in ``build/kit``. It marks the banned cells ``dont_use`` in the slow, typical and fast Liberty and adds them to the platform's don't-use list. It scales the Metal2 to Metal5 capacitance of the flow's layer RC, with the signal and clock wire estimates that stand for those layers, and every coupling and fringe entry of Metal2 to Metal5 in the extraction rules. Resistance, vias and the other layers are unchanged. The script prints every figure that it changes, before and after, and stops when an entry that it expects is missing. The installed kit is only read, so the frozen database still builds from it.
+
+The frozen design has 1,347 ``a22oi_1`` cells, 546 delay cells and 4,839 drive-1 buffers and inverters, most of them placed by the resizer. The ECO replaces each ``a22oi_1`` with an ``a221oi_1`` whose C1 input is tied low, which needs up to 5.76 um of row, and takes the delay cells out for hold repair with drive-2 and larger buffers. A drive-1 buffer or inverter becomes its drive-2 version, 0.48 um wider. Each ``a22oi_1`` and delay cell is padded on its right from placement to the last repair, so that the replacement can legalize beside the cell that it replaces. After routing, a cell that still lacks its room (at the end of a row, or beside an antenna diode) is padded on both sides and placed again. Fill then takes the room, and the ECO removes fill before it places. The frozen design keeps hold buffers under 2.5% of the cell area, because rebuilding each delay cell from drive-2 buffers costs about three times its area, and the ECO must stay under 8%.

@@ -8,6 +8,11 @@ set lead_min 0.35
 set lead_max 0.85
 
 source [file join [file dirname [info script]] .. flow load.tcl]
+
+# Time the ECO database with the updated kit when KIT_DIR names it
+if {[info exists ::env(KIT_DIR)]} {
+  source [file join [file dirname [info script]] .. eco load.tcl]
+}
 foreach name {CHECK_DB SPEF_SLOW SPEF_FAST} {
   if {![info exists ::env($name)] || ![file exists $::env($name)]} {
     puts "clock_tree: FAIL, $name names no file"
