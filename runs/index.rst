@@ -166,3 +166,13 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 0
      - 558,676
      - 37,187
+   * - :doc:`r12_worst_paths_and_kit_cost` (kit update on the frozen database)
+     - 449a1fa, final database read only
+     - final, timing only
+     - -0.130 (+0.041 before)
+     - -0.136
+     - +0.043 (fast)
+     -
+     -
+     - 558,676
+     - 37,187
