@@ -140,6 +140,8 @@ An image line runs as follows:
 4. In the cycle after the enables fall it pulses ``afe_convert`` with ``afe_samples`` = log2 N.
 5. The AFE returns N x 128 beats (see AFE port). The line ends when the last column group has passed the reference decision.
 
+A frame starts when the running engine takes the first row of a frame's map from the map cache. When the engine is running and idle and the cache holds no complete row, it takes the next row in the third cycle after the handshake of that row's last beat, and a row without ``s_map_tuser`` is discarded in that cycle instead (see Map stream). The first strobe of a frame comes in the second cycle after the frame start when no other condition of step 1 holds the line.
+
 After the last image line of a frame the sequencer gives G more strobes with ``gate_start`` and the enables low, using that frame's G, so that no row stays selected when the next frame starts with another G.
 
 A gate-off line opens no row. It gives no strobe, holds the enables low for S cycles and then converts with N = OFF_SAMPLES. Its samples refine the column baselines and produce no image row. A gate-off line follows every GATE_OFF_INTERVAL image lines, counted across frame boundaries, and runs before the next image line, or between frames when it falls after a frame's last line. Such a line may overlap the end-of-frame strobes, which open no row.
@@ -180,7 +182,7 @@ Eight row slots are held. The reader may stream a row while it is still being wr
 Registers
 ---------
 
-The register file is on ``axil_clk``. Addresses are byte addresses of 32-bit registers. Reads of unmapped addresses return 0, writes to them and to read-only registers are ignored, and every response is OKAY. ``wstrb`` selects the bytes written. Configuration is copied into the core at each frame start, so a write in mid-frame takes effect from the next frame. While the engine is idle, the initialization after a core reset included, the copy follows the registers. A gate-off line that runs after a frame's last line uses that frame's copy. Addresses that are not a multiple of 4 are unmapped. ``irq`` follows STATUS_IRQ one ``axil_clk`` cycle later. Status and counters are read directly from the core domain.
+The register file is on ``axil_clk``. Addresses are byte addresses of 32-bit registers. Reads of unmapped addresses return 0, writes to them and to read-only registers are ignored, and every response is OKAY. ``wstrb`` selects the bytes written. The core works from a copy of the configuration (see Configuration copy). Addresses that are not a multiple of 4 are unmapped. ``irq`` follows STATUS_IRQ one ``axil_clk`` cycle later. Status and counters are read directly from the core domain.
 
 .. list-table::
    :header-rows: 1
@@ -300,6 +302,15 @@ The register file is on ``axil_clk``. Addresses are byte addresses of 32-bit reg
      - RO
      - 0
      - [9:0] current weight k + 1, sign-extended to 32 bits
+
+Configuration copy
+~~~~~~~~~~~~~~~~~~
+
+The copy holds CTRL, SCAN_CFG, GATE_OFF_INTERVAL, SETTLE, BURST_TIMEOUT, AFE_QUIET, ADAPT and REF_THRESHOLD. While the engine is idle, the copy follows the registers with a latency of one ``core_clk`` cycle. A value written is used by the core from the cycle after the one in which ``s_axil_bvalid`` rises for the write. The engine is idle during the initialization after a core reset, between frames whether it is running or not, and in the cycle in which a map row without ``s_map_tuser`` is discarded at a frame start, also when that happens during the AFE port's quiet wait.
+
+At a frame start the copy is frozen until the frame ends, so a write in mid-frame takes effect from the next frame. A frame uses a value when ``s_axil_bvalid`` rose for it before the frame-start cycle, and the old value when it rose in that cycle or later. A gate-off line that runs after a frame's last line also uses that frame's copy, and the copy follows the registers again once the line has ended.
+
+A quiet wait in progress while the engine is idle counts against a new AFE_QUIET from the cycle after ``s_axil_bvalid`` rises. It ends after the first cycle in which ``afe_valid`` has been low for that many consecutive cycles, and a beat after that cycle is dropped without restarting it.
 
 Commands
 ~~~~~~~~
