@@ -438,6 +438,13 @@ The table is generated from the frozen database by ``python3 scripts/pin_table.p
 
 .. pin table end
 
+Kit update
+----------
+
+The block is delivered twice, as the frozen database built with the installed kit and as the ECO database that takes the foundry's late release. The release bans ``sg13g2_buf_1``, ``sg13g2_inv_1``, the delay cells ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1`` and ``sg13g2_dlygate4sd3_1``, and ``sg13g2_a22oi_1``, and raises the wire capacitance per unit length by 12% on Metal2 to Metal5. ``make kit`` applies it by script (``eco/kit_update.py``) to a copy of the installed kit in ``build/kit``: the three standard-cell Liberty files with the banned cells marked ``dont_use``, the platform's don't-use list, the flow's layer RC and the extraction rules. Resistance, vias, the other layers, the LEFs, the GDS and the SRAM views are the installed kit's. Time and extract the ECO database with that copy, and the frozen database with the installed kit.
+
+The ECO changes standard cells and their routes only. The outline, the pins and their order, the macros and the supply grid are those of the frozen database, so the LEF of either database serves the chip's floorplan. The ECO database holds no banned cell.
+
 Hand-off views
 --------------
 
@@ -465,7 +472,7 @@ Each database is handed over as GDS, LEF, Liberty, netlist, SPEF and SDC. ``make
      - Final netlist without fill cells and without supply pins. The antenna diodes are kept.
      - Flat timing, LVS
    * - ``fpr_engine_slow.spef``, ``_typ.spef``, ``_fast.spef``
-     - OpenRCX extraction with the kit's nominal rules, scaled by 1.12 and 0.88 for the slow and fast corners.
+     - OpenRCX extraction with the kit's nominal rules (the updated rules for the ECO database), scaled by 1.12 and 0.88 for the slow and fast corners.
      - Flat timing
    * - ``fpr_engine.sdc``
      - Functional constraints as timed with the clock trees built. The port budgets are tied to an internal register clock pin (``-reference_pin``).

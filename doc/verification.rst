@@ -79,10 +79,9 @@ Project scripts
    * - ``scripts/scan_flush.sh`` (``make scan_flush``)
      - Verilator on the placed netlist with cell models from the kit's Liberty, ``test_mode`` and ``scan_en`` high, 40 ns shift clocks. Each chain must have the length that the stitching recorded and pass a marker and 256 random bits intact.
      - A copy of the placed database with one scan input of chain 3 disconnected.
-
    * - ``scripts/check_floorplan.tcl``
-     - Outline, starting utilization of the L core (53% within 0.5 points), notch, macro halos, orientations and channels, pin sides, supplies, routing layers and the scan chains of a placed or final database.
-     - Macros turned and moved into the notch, pins moved, a cut scan link, a rectangular die and others (run record r04).
+     - Outline, starting utilization of the L core (53% within 0.5 points), notch, macro halos, orientations and channels, pin sides, the centre of each lane within 635 um of the notch corner, supplies, routing layers and the scan chains of a placed or final database. With ``FROZEN_DEF`` set, every macro's place and orientation against the frozen database.
+     - Macros turned and moved into the notch, pins moved, a cut scan link, a rectangular die and others (run record r04). The lanes of the unplaced scan database, and a frozen DEF with one macro moved.
    * - ``scripts/cell_count.tcl``
      - Placed cells against the ceiling of 64,000.
      - 40,000 buffers added (run record r04).
@@ -97,6 +96,21 @@ Project scripts
      - The final database of commit 39f98ee's flow, where the map cache's four clock pins led by 0.857 ns.
    * - ``flow/views.sh`` (``make views``)
      - Every hand-off view is written and not empty, the abstract's pins, layers and obstructions match the layout, and the clock-to-output of every output arc falls from slow to typical to fast.
-     - A missing final database, and an abstract written with the whole box obstructed.
+     - A missing final database, an abstract written with the whole box obstructed, and a database with ``afe_sample[5]`` disconnected, whose pin then lacks its antenna area.
+   * - ``scripts/pin_table.py``
+     - The AFE and gate-driver pins of a database (edge, order, layer, position) against the table in the integration notes, or two databases against each other.
+     - A pin order with ``gate_start`` and ``gate_shift`` swapped.
+   * - ``scripts/worst_paths.tcl`` (``make worst_paths``)
+     - The ten worst setup endpoints at the slow corner or hold endpoints at the fast corner of one mode, with their units and what limits them, and the macro clock leads. It fails when an input is missing or no path is found.
+     - A missing SPEF, and a kit folder without Liberty.
+   * - ``eco/kit_update.py`` (``make kit``)
+     - Every entry that the kit update changes is found in the installed kit and printed before and after.
+     - A Liberty file without ``sg13g2_a22oi_1``.
+   * - ``scripts/banned_cells.tcl``
+     - No instance of a cell that the kit update bans.
+     - The frozen final database, with 6,732 banned instances.
+   * - ``eco/changes.py`` (``make eco``)
+     - Every instance that the ECO added, removed, resized or moved has a recorded reason.
+     - See the ECO's run record.
 
 The scan flush is two-state and does not check the order of registers within a chain. The SDC sets no slew limit on clock paths, so no clock-pin slew script is needed.
