@@ -402,6 +402,11 @@ The map cache's ``u_ram_0`` lead rises to 0.857 ns and so leaves its window by 7
 
 On this evidence, an in-place ECO can probably take back the 3 ps on the lane paths. It cannot recover the store-gate path or the macro clock lead without a change to the clock tree or to the port budget. Hold needs no ECO.
 
+Outcome
+-------
+
+The ECO recovered all three in place, so the frozen flow was left as it is (run record r13). Resizing the banned drive-1 cells to drive 2 brought setup at slow to +0.218 ns before any timing repair, and the store-gate endpoint to +0.160 ns with the sign-off constraints. A ``buf_2`` in series on the map cache's own clock branch brought its lead from 0.860 to 0.737 ns.
+
 Not checked
 -----------
 
