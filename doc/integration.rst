@@ -480,22 +480,30 @@ Each database is handed over as GDS, LEF, Liberty, netlist, SPEF and SDC. ``make
 
 Place and route the chip with the LEF, time it with the Liberty models and the model SDC of each corner, time it flat with the netlist, the SPEF and the netlist SDC, and run DRC and LVS with the GDS. Check the ECO set in the same way as the frozen one. Its LEF pins and the pin table above must not change.
 
-The netlist SDC serves the netlist alone, because its reference pins do not exist in the models. The models' arcs start at the clock ports, so they contain the clock tree's insertion delay. Each model SDC therefore gives the budgets with a plain ``-clock`` and moves them by the mean clock arrival at the registers at its corner, with the port driving cells in place. An input delay grows and an output delay shrinks by that amount, and the reset bounds are shortened by it because the models' recovery arcs contain it too. Each model SDC states its insertion delays in its header. For the frozen database (``flow/views.sh`` on ``build/flow/final.odb``) they are:
+The netlist SDC serves the netlist alone, because its reference pins do not exist in the models. The models' arcs start at the clock ports, so they contain the clock tree's insertion delay. Each model SDC therefore gives the budgets with a plain ``-clock`` and moves them by the mean clock arrival at the registers at its corner, with the port driving cells in place. An input delay grows and an output delay shrinks by that amount, and the reset bounds are shortened by it because the models' recovery arcs contain it too. Each model SDC states its insertion delays in its header. For the two databases (``flow/views.sh`` on ``build/flow/final.odb`` and on ``build/eco/final.odb``) they are:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - ``core_clk``
-     - ``axil_clk``
+     - ``core_clk``, frozen
+     - ``axil_clk``, frozen
+     - ``core_clk``, ECO
+     - ``axil_clk``, ECO
    * - slow
      - 2.073 ns
      - 2.169 ns
+     - 2.122 ns
+     - 2.184 ns
    * - typ
      - 1.327 ns
      - 1.363 ns
+     - 1.358 ns
+     - 1.373 ns
    * - fast
      - 0.911 ns
      - 0.927 ns
+     - 0.931 ns
+     - 0.933 ns
 
 The timing models are written with ideal input drive, because a driving cell would add its delay to every arc and the chip times its own drivers. They carry no OCV derate, since the models are written without the session's derates. The model SDC keeps the block's derates (0.95 early and 1.05 late on cell and net delays), and your timer applies them to each model arc as a whole, insertion delay included. Flat timing of the netlist, SPEF and netlist SDC derates the clock and data paths separately, so it remains the reference check at the chip level.

@@ -176,3 +176,13 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      -
      - 558,676
      - 37,187
+   * - :doc:`r13_eco` (ECO with the updated kit, working checkout)
+     - 50bbb2e, on the frozen database of 90b37e4's flow
+     - ECO final database, GDS and sign-off
+     - +0.160
+     - 0
+     - +0.044 (fast)
+     - 0
+     - 0
+     - 576,872
+     - 38,320

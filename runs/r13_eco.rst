@@ -136,3 +136,50 @@ Own checks on the ECO database
    scan_flush: PASS
 
 The views of the ECO database were written with the updated kit (``build/eco/views``), with 108 clock-to-output arcs in order from slow to fast. The density check was not run on the ECO database, because the room that it measures is what the ECO used.
+
+Sign-off of the ECO database
+----------------------------
+
+The whole sign-off of the ECO configuration on this build (``signoff run signoff/fpr_engine_eco.toml -j 8 --out build/signoff/eco_dev``, without ``--record``) passed 30 checks, DRC with the main and extra rules and LVS among them. It failed only the record check, since ``runs/signoff.csv`` had no row for ``fpr_engine_eco`` yet:
+
+::
+
+   PASS  frozen       4 of 4 items passed, 156 s
+   PASS  slack        39 of 39 items passed, 317 s
+   PASS  electrical   19 of 19 items passed, 315 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for fpr_engine_eco: run once with --record, and commit it
+   SIGNOFF FAIL fpr_engine_eco (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off's)
+     - Frozen database (run record r11)
+     - ECO database
+   * - Setup slack, slow / typical / fast
+     - +0.041 / +1.498 / +2.302 ns
+     - +0.160 / +1.578 / +2.329 ns
+   * - Hold slack, slow / typical / fast
+     - +0.107 / +0.065 / +0.038 ns
+     - +0.141 / +0.084 / +0.044 ns
+   * - Shift mode, setup at slow
+     - +27.5 ns
+     - +27.7 ns
+   * - Clock skew, insertion delay, clock slew
+     - 0.70 ns, 2.17 ns, 79 ps
+     - 0.74 ns, 2.18 ns, 81 ps
+   * - Placed cells, cell area
+     - 37,187, 558,676 um2
+     - 38,320, 576,872 um2
+   * - Power, IR drop
+     - 19.5 mW, 0.13%
+     - 19.9 mW, 0.14%
+   * - Cells added, removed, resized, moved; nets rerouted
+     -
+     - 1,647, 546, 6,186, 2,184; 13,466
+   * - DRC, LVS
+     - clean
+     - clean
+
+Sign-off counts 1,647 added cells against the 1,679 of ``eco/changes.py``, which also counts the 32 new antenna diodes, and 13,466 rerouted nets against 12,977 changed routes in the DEF, since it compares the wiring in its own way. The frozen check kept ports, pins, pin order and outline.
