@@ -182,4 +182,4 @@ The whole sign-off of the ECO configuration on this build (``signoff run signoff
      - clean
      - clean
 
-Sign-off counts 1,647 added cells against the 1,679 of ``eco/changes.py``, which also counts the 32 new antenna diodes, and 13,466 rerouted nets against 12,977 changed routes in the DEF, since it compares the wiring in its own way. The frozen check kept ports, pins, pin order and outline.
+Sign-off counts 1,647 added cells against the 1,679 of ``eco/changes.py``. The difference equals the 32 new antenna diodes, which sign-off seems to leave out. It also counts 13,466 rerouted nets against the 12,977 changed routes that the script finds in the DEF. How sign-off compares the wiring was not looked into. The frozen check kept ports, pins, pin order and outline.
