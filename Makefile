@@ -117,9 +117,11 @@ eco_changes: eco_final
 
 eco: eco_final eco_changes
 
-layout_image: final
+# Draw both layouts for the run records, the ECO database as the main picture
+layout_image: final eco_final
 	@mkdir -p runs
-	klayout -zz -r flow/layout_image.py -rd in_gds=$(BUILD_DIR)/final.gds -rd out_png=runs/layout.png
+	klayout -zz -r flow/layout_image.py -rd in_gds=$(BUILD_DIR)/final.gds -rd out_png=runs/layout_frozen.png
+	klayout -zz -r flow/layout_image.py -rd in_gds=$(ECO_DIR)/final.gds -rd out_png=runs/layout.png
 
 # Hold the placed design to the floorplan, scan, size and ECO-room targets
 checks: place
