@@ -22,7 +22,7 @@ CONSTRAINTS = constraints/fpr_engine.flow.sdc constraints/fpr_engine.func.sdc co
 STAGE = flow/run_stage.sh
 
 .PHONY: synth floorplan scan pdn global_place place cts route repair final layout_image signoff ci checks clean_flow \
-  function early flow_ci reset_xcheck scan_flush clock_tree views \
+  function early flow_ci reset_xcheck scan_flush clock_tree views frozen_views \
   kit eco_ban eco_repair eco_final eco eco_views eco_changes \
   checks_frozen checks_eco signoff_frozen signoff_eco worst_paths worst_paths_eco
 
@@ -74,7 +74,7 @@ final: repair
 
 # Write the hand-off views of the final layout
 VIEWS_INPUTS = flow/load.tcl flow/views.tcl flow/views.sh scripts/pin_table.py doc/integration.rst $(CONSTRAINTS)
-views: final
+frozen_views: final
 	@$(STAGE) views $(BUILD_DIR)/views/fpr_engine_fast.lib $(BUILD_DIR)/final.stamp $(VIEWS_INPUTS) -- \
 	  env VIEWS_DIR=$(BUILD_DIR)/views flow/views.sh
 
@@ -109,6 +109,9 @@ eco_final: eco_repair
 eco_views: eco_final
 	@$(ECO_STAGE) views $(ECO_DIR)/views/fpr_engine_fast.lib $(ECO_DIR)/final.stamp $(KIT_DIR)/kit.stamp \
 	  $(VIEWS_INPUTS) -- env VIEWS_DIR=$(ECO_DIR)/views flow/views.sh
+
+# Write the hand-off views of both databases
+views: frozen_views eco_views
 
 # Report every instance that the ECO added, removed, resized or moved, with its reason
 eco_changes: eco_final
@@ -192,7 +195,7 @@ checks_eco: eco
 	exit $$status
 
 # Judge each database with the sign-off command and record its figures
-signoff_frozen: views
+signoff_frozen: frozen_views
 	$(SIGNOFF) --record --out build/signoff/full
 
 signoff_eco: eco_views

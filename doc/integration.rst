@@ -448,7 +448,7 @@ The ECO changes standard cells and their routes only. The outline, the pins and 
 Hand-off views
 --------------
 
-Each database is handed over as GDS, LEF, Liberty, netlist, SPEF and SDC. ``make views`` writes the views of the frozen database to ``build/flow/views/``. ``make eco_views`` writes the views of the ECO database to ``build/eco/views/`` from ``build/eco/final.odb`` with the updated kit, whose standard-cell Liberty and extraction rules replace the installed kit's (``flow/views.sh`` with ``VIEWS_DB``, ``VIEWS_GDS``, ``KIT_DIR`` and ``VIEWS_DIR`` set). Both sets take the LEFs and the SRAM views from the installed kit.
+Each database is handed over as GDS, LEF, Liberty, netlist, SPEF and SDC. ``make views`` writes the views of both databases. ``make frozen_views`` alone writes those of the frozen database to ``build/flow/views/``, and ``make eco_views`` alone those of the ECO database to ``build/eco/views/``, from ``build/eco/final.odb`` with the updated kit, whose standard-cell Liberty and extraction rules replace the installed kit's (``flow/views.sh`` with ``VIEWS_DB``, ``VIEWS_GDS``, ``KIT_DIR`` and ``VIEWS_DIR`` set). Both sets take the LEFs and the SRAM views from the installed kit.
 
 .. list-table::
    :header-rows: 1

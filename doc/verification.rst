@@ -43,7 +43,7 @@ Each run starts from reset, checks every image pixel, row flag, gate strobe and 
    * - ``test=map``
      - Early and missing TLAST, TUSER inside a row, rows without TUSER and a core reset in the middle of a map row (DR14).
 
-All twelve runs take about 10 seconds together in Verilator in the bench run of ``signoff run --only bench``. The gate-level runs from all-zero, all-one and random register starts have not been repeated since the configuration copy checks were added to ``test=config``.
+All twelve runs take about 10 seconds together in Verilator in the bench run of ``signoff run --only bench``. Sign-off's gate-level simulation runs all twelve on the synthesized and on the final netlist of each database, from three random register starts and from all ones, and they passed in the release run (run record r14), ``test=config`` with its configuration-copy checks among them.
 
 Coverage and mutants
 --------------------
@@ -94,7 +94,7 @@ Project scripts
    * - ``scripts/clock_tree.tcl`` (``make clock_tree``)
      - Insertion delay and skew of the ``core_clk`` and ``axil_clk`` registers at the slow and fast corners on the repair stage's last extraction, and the lead of every macro clock pin over the mean register arrival, which must be 0.35 to 0.85 ns at the slow corner.
      - The final database of commit 39f98ee's flow, where the map cache's four clock pins led by 0.857 ns.
-   * - ``flow/views.sh`` (``make views``)
+   * - ``flow/views.sh`` (``make views``, for each database)
      - Every hand-off view is written and not empty, the abstract's pins, layers and obstructions match the layout, and the clock-to-output of every output arc falls from slow to typical to fast.
      - A missing final database, an abstract written with the whole box obstructed, and a database with ``afe_sample[5]`` disconnected, whose pin then lacks its antenna area.
    * - ``scripts/pin_table.py``
