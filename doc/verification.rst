@@ -96,7 +96,7 @@ Project scripts
      - The final database of commit 39f98ee's flow, where the map cache's four clock pins led by 0.857 ns.
    * - ``flow/views.sh`` (``make views``, for each database)
      - Every hand-off view is written and not empty, the abstract's pins, layers and obstructions match the layout, and the clock-to-output of every output arc falls from slow to typical to fast.
-     - A missing final database, an abstract written with the whole box obstructed, and a database with ``afe_sample[5]`` disconnected, whose pin then lacks its antenna area.
+     - A missing final database, an abstract written with the whole box obstructed, a database with ``afe_sample[5]`` disconnected, whose pin then lacks its antenna area, and an abstract written by a scratch copy of ``flow/views.tcl`` that leaves the clock ports unmarked, whose ``axil_clk`` pin then reads USE SIGNAL.
    * - ``scripts/pin_table.py``
      - The AFE and gate-driver pins of a database (edge, order, layer, position) against the table in the integration notes, or two databases against each other.
      - A pin order with ``gate_start`` and ``gate_shift`` swapped.

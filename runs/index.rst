@@ -186,3 +186,13 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 0
      - 576,872
      - 38,320
+   * - :doc:`r14_release` (release 1.0, both databases)
+     - bd65375, clean clone (aed5e0e the same)
+     - whole sign-off of the frozen and the ECO database
+     - +0.041 frozen, +0.160 ECO
+     - 0
+     - +0.038 frozen, +0.044 ECO
+     - 0
+     - 0
+     - 558,676 frozen, 576,872 ECO
+     - 37,187 frozen, 38,320 ECO

@@ -14,3 +14,18 @@ fpr_engine,setup_slack_ns,0.040902
 fpr_engine,synth_cells,28467
 fpr_engine,timed_endpoints,15502
 fpr_engine,wire_length_um,2.00175e+06
+fpr_engine_eco,bench_row_cycles,524
+fpr_engine_eco,bench_settle_ext_cycles,10
+fpr_engine_eco,cell_area_um2,576872
+fpr_engine_eco,core_area_um2,2.92185e+06
+fpr_engine_eco,die_area_um2,2.99799e+06
+fpr_engine_eco,excepted_endpoints,1440
+fpr_engine_eco,exceptions,8
+fpr_engine_eco,hold_slack_ns,0.044332
+fpr_engine_eco,max_delays_ns,66.04
+fpr_engine_eco,period_ns,8.68
+fpr_engine_eco,power_mw,19.8636
+fpr_engine_eco,setup_slack_ns,0.160354
+fpr_engine_eco,synth_cells,28467
+fpr_engine_eco,timed_endpoints,15502
+fpr_engine_eco,wire_length_um,2.01124e+06
