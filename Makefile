@@ -24,7 +24,8 @@ STAGE = flow/run_stage.sh
 .PHONY: synth floorplan scan pdn global_place place cts route repair final layout_image signoff ci checks clean_flow \
   function early flow_ci reset_xcheck scan_flush clock_tree views frozen_views \
   kit eco_ban eco_repair eco_final eco eco_views eco_changes \
-  checks_frozen checks_eco signoff_frozen signoff_eco worst_paths worst_paths_eco
+  area_ties area_final area_views area_changes area_eco \
+  buffer_origins checks_frozen checks_eco checks_area signoff_frozen signoff_eco signoff_area worst_paths worst_paths_eco worst_paths_area
 
 synth:
 	@test -n "$(strip $(RTL_FILES))" || { echo "synth: no RTL files"; exit 1; }
@@ -110,8 +111,8 @@ eco_views: eco_final
 	@$(ECO_STAGE) views $(ECO_DIR)/views/fpr_engine_fast.lib $(ECO_DIR)/final.stamp $(KIT_DIR)/kit.stamp \
 	  $(VIEWS_INPUTS) -- env VIEWS_DIR=$(ECO_DIR)/views flow/views.sh
 
-# Write the hand-off views of both databases
-views: frozen_views eco_views
+# Write the hand-off views of every database
+views: frozen_views eco_views area_views
 
 # Report every instance that the ECO added, removed, resized or moved, with its reason
 eco_changes: eco_final
@@ -120,11 +121,43 @@ eco_changes: eco_final
 
 eco: eco_final eco_changes
 
-# Draw both layouts for the run records, the ECO database as the main picture
-layout_image: final eco_final
+# Area recovery on the released ECO database: shared tie cells
+AREA_DIR := $(abspath build/area)
+AREA_STAGE = env BUILD_DIR=$(AREA_DIR) KIT_DIR=$(KIT_DIR) RELEASE_DIR=$(ECO_DIR) $(STAGE)
+
+area_ties: eco_final
+	@mkdir -p $(AREA_DIR)
+	@$(AREA_STAGE) area_ties $(AREA_DIR)/9_repair.odb $(ECO_DIR)/final.stamp $(KIT_DIR)/kit.stamp $(ECO_SCRIPTS) \
+	  eco/area.tcl eco/tie_rule.tcl eco/tie_groups.py -- $(OPENROAD) eco/area.tcl
+
+area_final: area_ties
+	@$(AREA_STAGE) final $(AREA_DIR)/final.gds $(AREA_DIR)/area_ties.stamp flow/load.tcl flow/final.tcl \
+	  flow/stream.py -- sh -c '$(OPENROAD) flow/final.tcl && \
+	  klayout -zz -r flow/stream.py -rd in_def=$(AREA_DIR)/final.def -rd out_gds=$(AREA_DIR)/final.gds'
+
+area_views: area_final
+	@$(AREA_STAGE) views $(AREA_DIR)/views/fpr_engine_fast.lib $(AREA_DIR)/final.stamp $(KIT_DIR)/kit.stamp \
+	  $(VIEWS_INPUTS) -- env VIEWS_DIR=$(AREA_DIR)/views flow/views.sh
+
+# Report every instance that the area recovery removed or added, against the released ECO database
+area_changes: area_final
+	python3 eco/changes.py $(ECO_DIR)/final.def $(AREA_DIR)/final.def $(AREA_DIR)/reports/changed_instances.tsv \
+	  $(AREA_DIR)/changes_area.tsv
+
+area_eco: area_final area_changes
+
+# Draw every layout for the run records, the area-recovered database as the main picture
+layout_image: final eco_final area_final
 	@mkdir -p runs
 	klayout -zz -r flow/layout_image.py -rd in_gds=$(BUILD_DIR)/final.gds -rd out_png=runs/layout_frozen.png
-	klayout -zz -r flow/layout_image.py -rd in_gds=$(ECO_DIR)/final.gds -rd out_png=runs/layout.png
+	klayout -zz -r flow/layout_image.py -rd in_gds=$(ECO_DIR)/final.gds -rd out_png=runs/layout_eco.png
+	klayout -zz -r flow/layout_image.py -rd in_gds=$(AREA_DIR)/final.gds -rd out_png=runs/layout.png
+
+# Count the buffers and inverters of every database by origin
+buffer_origins: final eco_final area_final
+	@for dir in $(BUILD_DIR) $(ECO_DIR) $(AREA_DIR); do \
+	  $(OPENROAD) -db $$dir/final.odb scripts/buffer_origins.tcl || exit 1; \
+	done
 
 # Hold the placed design to the floorplan, scan, size and ECO-room targets
 checks: place
@@ -152,6 +185,9 @@ worst_paths: final
 worst_paths_eco: eco_final
 	@dir=$(ECO_DIR); export KIT_DIR=$(KIT_DIR); $(WORST_PATHS)
 
+worst_paths_area: area_final
+	@dir=$(AREA_DIR); export KIT_DIR=$(KIT_DIR); $(WORST_PATHS)
+
 # Check that no control output is unknown after both resets
 CHECK_DIR ?= build/checks
 reset_xcheck:
@@ -173,26 +209,35 @@ checks_frozen: final
 	$(MAKE) worst_paths || { echo "checks_frozen: worst_paths failed"; status=1; }; \
 	exit $$status
 
-# Own checks of the ECO database against the frozen one
+# Own checks of a database changed by ECO, against the frozen one
 #
 # The density check is left out, because it measures the room kept for the kit update, which the ECO has used.
-checks_eco: eco
+define CHECKS_CHANGED
 	@status=0; \
-	$(OPENROAD) -db $(ECO_DIR)/final.odb scripts/banned_cells.tcl || { echo "checks_eco: banned_cells failed"; status=1; }; \
-	$(OPENROAD) -db $(ECO_DIR)/final.odb scripts/cell_count.tcl || { echo "checks_eco: cell_count failed"; status=1; }; \
-	env HOLD_BUDGET_PCT=8 $(OPENROAD) -db $(ECO_DIR)/final.odb scripts/hold_area.tcl || \
-	  { echo "checks_eco: hold_area failed"; status=1; }; \
-	env FROZEN_DEF=$(BUILD_DIR)/final.def $(OPENROAD) -db $(ECO_DIR)/final.odb scripts/check_floorplan.tcl || \
-	  { echo "checks_eco: check_floorplan failed"; status=1; }; \
-	python3 scripts/pin_table.py check $(BUILD_DIR)/final.odb $(ECO_DIR)/final.odb || \
-	  { echo "checks_eco: pin_table failed"; status=1; }; \
-	$(ECO_ENV) CHECK_DB=$(ECO_DIR)/final.odb SPEF_SLOW=$(ECO_DIR)/9_repair_slow.spef \
-	  SPEF_FAST=$(ECO_DIR)/9_repair_fast.spef $(OPENROAD) scripts/clock_tree.tcl || \
-	  { echo "checks_eco: clock_tree failed"; status=1; }; \
-	scripts/scan_flush.sh $(ECO_DIR)/final.odb $(BUILD_DIR)/scan_chains.txt $(CHECK_DIR)/scan_flush_eco || \
-	  { echo "checks_eco: scan_flush failed"; status=1; }; \
-	$(MAKE) worst_paths_eco || { echo "checks_eco: worst_paths failed"; status=1; }; \
+	for script in banned_cells cell_count $(2); do \
+	  $(OPENROAD) -db $(1)/final.odb scripts/$$script.tcl || { echo "$(3): $$script failed"; status=1; }; \
+	done; \
+	env HOLD_BUDGET_PCT=8 $(OPENROAD) -db $(1)/final.odb scripts/hold_area.tcl || \
+	  { echo "$(3): hold_area failed"; status=1; }; \
+	env FROZEN_DEF=$(BUILD_DIR)/final.def $(OPENROAD) -db $(1)/final.odb scripts/check_floorplan.tcl || \
+	  { echo "$(3): check_floorplan failed"; status=1; }; \
+	python3 scripts/pin_table.py check $(BUILD_DIR)/final.odb $(1)/final.odb || \
+	  { echo "$(3): pin_table failed"; status=1; }; \
+	env BUILD_DIR=$(1) KIT_DIR=$(KIT_DIR) CHECK_DB=$(1)/final.odb SPEF_SLOW=$(1)/9_repair_slow.spef \
+	  SPEF_FAST=$(1)/9_repair_fast.spef $(OPENROAD) scripts/clock_tree.tcl || \
+	  { echo "$(3): clock_tree failed"; status=1; }; \
+	scripts/scan_flush.sh $(1)/final.odb $(BUILD_DIR)/scan_chains.txt $(CHECK_DIR)/scan_flush_$(4) || \
+	  { echo "$(3): scan_flush failed"; status=1; }; \
+	$(MAKE) worst_paths_$(4) || { echo "$(3): worst_paths failed"; status=1; }; \
 	exit $$status
+endef
+
+checks_eco: eco
+	$(call CHECKS_CHANGED,$(ECO_DIR),,checks_eco,eco)
+
+# The area-recovered database is also held to the tie sharing rule
+checks_area: area_eco
+	$(call CHECKS_CHANGED,$(AREA_DIR),tie_rule,checks_area,area)
 
 # Judge each database with the sign-off command and record its figures
 signoff_frozen: frozen_views
@@ -201,11 +246,14 @@ signoff_frozen: frozen_views
 signoff_eco: eco_views
 	signoff run signoff/fpr_engine_eco.toml -j $(NUM_CORES) --record --out build/signoff/eco
 
-# Rebuild both databases from the RTL, judge them, and run the project's own checks; fail at the end if any failed
+signoff_area: area_views
+	signoff run signoff/fpr_engine_area.toml -j $(NUM_CORES) --record --out build/signoff/area
+
+# Rebuild every database from the RTL, judge each, and run the project's own checks; fail at the end if any failed
 signoff:
 	$(MAKE) clean_flow
 	$(MAKE) final
-	$(MAKE) -k -j3 -Otarget signoff_frozen signoff_eco checks_frozen checks_eco reset_xcheck
+	$(MAKE) -k -j4 -Otarget signoff_frozen signoff_eco signoff_area checks_frozen checks_eco checks_area reset_xcheck
 
 # Check the RTL, the testbench and the mutants
 SIGNOFF = signoff run signoff/fpr_engine.toml -j $(NUM_CORES)
@@ -228,4 +276,4 @@ flow_ci: place
 ci: function flow_ci early
 
 clean_flow:
-	rm -rf $(BUILD_DIR) $(KIT_DIR) $(ECO_DIR)
+	rm -rf $(BUILD_DIR) $(KIT_DIR) $(ECO_DIR) $(AREA_DIR)

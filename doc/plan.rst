@@ -265,3 +265,69 @@ Kit update
 The foundry's late release bans ``sg13g2_buf_1``, ``sg13g2_inv_1``, the delay cells ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1`` and ``sg13g2_dlygate4sd3_1``, and ``sg13g2_a22oi_1``. It also raises the wire capacitance per unit length by 12% on Metal2 to Metal5. ``eco/kit_update.py`` (``make kit``) applies it to a copy of the installed kit in ``build/kit``. It marks the banned cells ``dont_use`` in the slow, typical and fast Liberty and adds them to the platform's don't-use list. It scales the Metal2 to Metal5 capacitance of the flow's layer RC, with the signal and clock wire estimates that stand for those layers, and every coupling and fringe entry of Metal2 to Metal5 in the extraction rules. Resistance, vias and the other layers are unchanged. The script prints every figure that it changes, before and after, and stops when an entry that it expects is missing. The installed kit is only read, so the frozen database still builds from it.
 
 The frozen design has 1,347 ``a22oi_1`` cells, 546 delay cells and 4,839 drive-1 buffers and inverters, most of them placed by the resizer. The ECO replaces each ``a22oi_1`` with an ``a221oi_1`` whose C1 input is tied low, which needs up to 5.76 um of row, and takes the delay cells out for hold repair with drive-2 and larger buffers. A drive-1 buffer or inverter becomes its drive-2 version, 0.48 um wider. Each ``a22oi_1`` and delay cell is padded on its right from placement to the last repair, so that the replacement can legalize beside the cell that it replaces. After routing, a cell that still lacks its room (at the end of a row, or beside an antenna diode) is padded on both sides and placed again. Fill then takes the room, and the ECO removes fill before it places. The frozen design keeps hold buffers under 2.5% of the cell area, because rebuilding each delay cell from drive-2 buffers costs about three times its area, and the ECO must stay under 8%.
+
+Area recovery
+-------------
+
+The released ECO database holds 5,395 tie cells, one for each load, which take 39,155 um2 (6.8% of the cell area) and 14% of the placed cells. Each is 7.26 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Tie
+     - Loads
+     - Placed by
+   * - ``RESET_B`` of a datapath register without reset
+     - ``sg13g2_tiehi``
+     - 2,580
+     - floorplan (``repair_tie_fanout``)
+   * - ``D`` of a register held at 1
+     - ``sg13g2_tiehi``
+     - 4
+     - floorplan
+   * - SRAM inputs held high (bit masks, ``A_DLY``, ``B_DLY``)
+     - ``sg13g2_tiehi``
+     - 270
+     - floorplan
+   * - SRAM inputs held low (BIST inputs, unused address bits)
+     - ``sg13g2_tielo``
+     - 1,190
+     - floorplan
+   * - ``C1`` of an ``a221oi_1`` that replaced an ``a22oi_1``
+     - ``sg13g2_tielo``
+     - 1,347
+     - kit-update ECO
+   * - ``s_axil_bresp`` and ``s_axil_rresp``
+     - ``sg13g2_tielo``
+     - 4
+     - floorplan
+
+A tie and its load stand 5.8 um apart at the median. The largest distance is 139.5 um, on SRAM BIST inputs whose ties were legalized out of the full rows beside the pins. The area-recovery ECO (``make area_eco``) lets one tie hold several loads of the same constant and removes the others. It starts from the released ECO database with the updated kit, and the frozen flow and the kit-update ECO are not changed.
+
+A shared tie must meet two bounds:
+
+- It holds at most 8 loads, because the tie outputs have no limit of their own, so the Liberty's ``default_max_fanout`` of 8 applies and sign-off judges it.
+- Every load pin lies within 50 um of the tie's output pin, measured in x plus y.
+
+The distance bound keeps crosstalk on the tie net harmless. A tie net is static and held only by the tie's output resistance, and a glitch on a ``RESET_B`` net would clear registers. ``scripts/tie_noise.py`` simulates the kit's tie cells in ngspice with 8 loads at the far end of a Metal2 wire. A neighbour switches rail to rail in 50 ps along the whole wire, at minimum spacing. At the slow corner the holding resistance is 2,429 ohm for ``L_HI`` and 1,232 ohm for ``L_LO``, and the glitch grows with length as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wire
+     - ``tiehi`` glitch
+     - ``tielo`` glitch
+   * - 40 um
+     - 8.3% of VDD
+     - 9.4% of VDD
+   * - 50 um
+     - 10.2% of VDD
+     - 11.7% of VDD
+   * - 60 um
+     - 12.0% of VDD
+     - 13.9% of VDD
+
+50 um is the longest wire whose glitch stays under a quarter of the ``RESET_B`` switching threshold (VDD/2), so that it stays under half the threshold with a neighbour switching on each side. Loads of a kept tie are spread over one net, so its farthest load is the longest run in this model.
+
+The ECO lists every tie load and groups the loads of each tie master greedily. The tie that reaches the most loads that still have no tie keeps the nearest of them, up to 8, and this repeats until every load has a tie. The kept ties stay where they were released, among their loads, so no cell moves and nothing is legalized. Ties that drive a port stay as released, because the port nets are frozen. With the released placement, the grouping keeps 444 ``tiehi`` and 391 ``tielo`` of the shared ties and removes 4,556, which frees 33,066 um2 (5.7% of the cell area). Every load then lies within 50 um of its tie, the 57 released loads beyond that included (53 of them on SRAM inputs). The leakage saved is small, 0.26 uW of the 10.2 uW at the typical corner, since a tie cell leaks 58 pW there. Only the changed tie nets are routed again, then antennas are repaired, the freed rows are filled and the GDS is written. The own check ``scripts/tie_rule.tcl`` holds the database to both bounds.

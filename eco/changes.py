@@ -1,16 +1,16 @@
 #!/usr/bin/env python3
 # Changed instances of the ECO
 #
-# Compares the ECO's final DEF with the frozen one and gives every added, removed, resized and moved instance the
-# reason that the ECO stages recorded for it. Fill is left out. An instance that changed with no recorded reason
-# fails the report.
+# Compares an ECO's final DEF with the DEF that it started from and gives every added, removed, resized and moved
+# instance the reason that the ECO stages recorded for it. Fill is left out. An instance that changed with no recorded
+# reason fails the report.
 
 import argparse
 import collections
 import re
 import sys
 
-REASONS = ["ban", "setup", "hold", "electrical", "antenna"]
+REASONS = ["ban", "setup", "hold", "electrical", "antenna", "tie"]
 
 
 def statements(path, section):
@@ -72,7 +72,7 @@ def main():
     frozen = components(arguments.frozen_def)
     eco = components(arguments.eco_def)
     reasons = recorded(arguments.records)
-    print(f"changes: {len(frozen)} frozen and {len(eco)} ECO instances, fill left out")
+    print(f"changes: {len(frozen)} instances at the start and {len(eco)} after the ECO, fill left out")
 
     # Compare instance by instance
     changes = []
@@ -123,7 +123,7 @@ def main():
     for kind in kinds:
         counts = [summary[(kind, reason)] for reason in REASONS]
         print("  " + "".join(f"{count:>12}" for count in counts + [sum(counts)]) + f"  {kind}")
-    print(f"changes: {rerouted} nets routed anew or changed, {dropped} frozen nets removed")
+    print(f"changes: {rerouted} nets routed anew or changed, {dropped} nets of the start removed")
     if unrecorded:
         print(f"changes: FAILED: {len(unrecorded)} changes without a recorded reason, such as {unrecorded[:5]}")
         sys.exit(1)

@@ -15,11 +15,12 @@ shift
 
 # Hash the inputs
 #
-# Files in the build folder are named relative to it, so that a build folder moved to another checkout keeps its
-# stamps.
+# Files in the build folder are named relative to it, and other files relative to the project, so that a build folder
+# moved to another checkout keeps its stamps.
 digest=$(
   for file in "${inputs[@]}"; do
-    echo "== ${file#"$BUILD_DIR"/}"
+    name=${file#"$BUILD_DIR"/}
+    echo "== ${name#"${PROJECT_DIR:-}"/}"
     cat "$file"
   done | sha256sum | cut -d' ' -f1
 )
