@@ -24,7 +24,7 @@ STAGE = flow/run_stage.sh
 .PHONY: synth floorplan scan pdn global_place place cts route repair final layout_image signoff ci checks clean_flow \
   function early flow_ci reset_xcheck scan_flush clock_tree views frozen_views \
   kit eco_ban eco_repair eco_final eco eco_views eco_changes \
-  area_ties area_final area_views area_changes area_eco \
+  area_ties area_final area_views area_changes area_eco area_except \
   buffer_origins checks_frozen checks_eco checks_area signoff_frozen signoff_eco signoff_area worst_paths worst_paths_eco worst_paths_area
 
 synth:
@@ -145,6 +145,10 @@ area_changes: area_final
 	  $(AREA_DIR)/changes_area.tsv
 
 area_eco: area_final area_changes
+
+# Write the removed ties as the sign-off configuration's frozen placement exceptions
+area_except: area_ties
+	python3 eco/removed_list.py $(AREA_DIR)/changes_area.tsv signoff/fpr_engine_area.removed.toml
 
 # Draw every layout for the run records, the area-recovered database as the main picture
 layout_image: final eco_final area_final

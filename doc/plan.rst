@@ -330,4 +330,4 @@ The distance bound keeps crosstalk on the tie net harmless. A tie net is static 
 
 50 um is the longest wire whose glitch stays under a quarter of the ``RESET_B`` switching threshold (VDD/2), so that it stays under half the threshold with a neighbour switching on each side. Loads of a kept tie are spread over one net, so its farthest load is the longest run in this model.
 
-The ECO lists every tie load and groups the loads of each tie master greedily. The tie that reaches the most loads that still have no tie keeps the nearest of them, up to 8, and this repeats until every load has a tie. The kept ties stay where they were released, among their loads, so no cell moves and nothing is legalized. Ties that drive a port stay as released, because the port nets are frozen. With the released placement, the grouping keeps 444 ``tiehi`` and 391 ``tielo`` of the shared ties and removes 4,556, which frees 33,066 um2 (5.7% of the cell area). Every load then lies within 50 um of its tie, the 57 released loads beyond that included (53 of them on SRAM inputs). The leakage saved is small, 0.26 uW of the 10.2 uW at the typical corner, since a tie cell leaks 58 pW there. Only the changed tie nets are routed again, then antennas are repaired, the freed rows are filled and the GDS is written. The own check ``scripts/tie_rule.tcl`` holds the database to both bounds.
+The ECO lists every tie load and groups the loads of each tie master greedily. The tie that reaches the most loads that still have no tie keeps the nearest of them, up to 8, and this repeats until every load has a tie. The kept ties stay where they were released, among their loads, so no cell moves and nothing is legalized. Ties that drive a port stay as released, because the port nets are frozen. The 12 ties on the SRAMs' BIST clock inputs (``A_BIST_CLK``, ``B_BIST_CLK``) stay as released too, because sign-off counts them into the macros' clock trees, which are kept. With the released placement, the grouping keeps 444 ``tiehi`` and 390 ``tielo`` of the shared ties and removes 4,545, which frees 32,986 um2 (5.7% of the cell area). Every load then lies within 50 um of its tie, the 57 released loads beyond that included (53 of them on SRAM inputs). The leakage saved is small, 0.26 uW of the 10.2 uW at the typical corner, since a tie cell leaks 58 pW there. Only the changed tie nets are routed again, then antennas are repaired, the freed rows are filled and the GDS is written. The own check ``scripts/tie_rule.tcl`` holds the database to both bounds.

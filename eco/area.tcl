@@ -36,10 +36,12 @@ global_route -start_incremental
 
 # List every tie load with the places of both pins
 #
-# A tie that drives a port stays as released, because the port's net is frozen.
+# A tie that drives a port stays as released, because the port's net is frozen. So does a tie on an SRAM's BIST clock,
+# since sign-off counts it into that macro's clock tree, which stays as released too.
 set loads_file $build_dir/tie_loads.tsv
 set handle [open $loads_file w]
 set port_ties 0
+set clock_ties 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match sg13g2_tie* $master]} {
@@ -49,6 +51,13 @@ foreach inst [$block getInsts] {
   set net [$output getNet]
   if {[llength [$net getBTerms]] > 0} {
     incr port_ties
+    continue
+  }
+  set clocks [lmap term [$net getITerms] {
+    expr {[[[$term getInst] getMaster] isBlock] && [string match *_CLK [[$term getMTerm] getName]] ? 1 : [continue]}
+  }]
+  if {[llength $clocks] > 0} {
+    incr clock_ties
     continue
   }
   lassign [$output getAvgXY] found x y
@@ -62,7 +71,7 @@ foreach inst [$block getInsts] {
   }
 }
 close $handle
-puts "eco: $port_ties ties drive ports and stay as released"
+puts "eco: $port_ties ties drive ports and $clock_ties ties drive SRAM clock pins, and they stay as released"
 
 # Group the loads by the sharing rule
 set reach [expr {round($tie_reach_um * [[ord::get_db_tech] getDbUnitsPerMicron])}]

@@ -1,6 +1,10 @@
 # Quirpon-FPR readout engine sign-off, area-recovered database with the updated kit
 
-include = ["signoff/fpr_engine.limits.toml", "signoff/fpr_engine.common.toml"]
+include = [
+  "signoff/fpr_engine.limits.toml",
+  "signoff/fpr_engine.common.toml",
+  "signoff/fpr_engine_area.removed.toml",
+]
 
 # Shared ties change constants only, so the equivalence check compares against the frozen synthesis
 [files]
@@ -25,6 +29,8 @@ lib = "build/kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
 rcx = "build/kit/IHP_rcx_patterns.rules"
 
 # Released ECO database
+#
+# The removed ties are listed in the included file, which make area_except writes.
 [frozen]
 start = "build/eco/final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
