@@ -25,7 +25,7 @@ STAGE = flow/run_stage.sh
   function early flow_ci reset_xcheck scan_flush clock_tree views frozen_views \
   kit eco_ban eco_repair eco_final eco eco_views eco_changes \
   area_ties area_final area_views area_changes area_eco area_except \
-  buffer_origins checks_frozen checks_eco checks_area signoff_frozen signoff_eco signoff_area worst_paths worst_paths_eco worst_paths_area
+  buffer_origins tie_wire checks_frozen checks_eco checks_area signoff_frozen signoff_eco signoff_area worst_paths worst_paths_eco worst_paths_area
 
 synth:
 	@test -n "$(strip $(RTL_FILES))" || { echo "synth: no RTL files"; exit 1; }
@@ -156,6 +156,11 @@ layout_image: final eco_final area_final
 	klayout -zz -r flow/layout_image.py -rd in_gds=$(BUILD_DIR)/final.gds -rd out_png=runs/layout_frozen.png
 	klayout -zz -r flow/layout_image.py -rd in_gds=$(ECO_DIR)/final.gds -rd out_png=runs/layout_eco.png
 	klayout -zz -r flow/layout_image.py -rd in_gds=$(AREA_DIR)/final.gds -rd out_png=runs/layout.png
+
+# Measure the routed wire of the tie nets before and after the area recovery
+tie_wire: eco_final area_final
+	openroad -python -no_init -no_splash -exit scripts/tie_wire.py $(ECO_DIR)/final.odb
+	openroad -python -no_init -no_splash -exit scripts/tie_wire.py $(AREA_DIR)/final.odb
 
 # Count the buffers and inverters of every database by origin
 buffer_origins: final eco_final area_final

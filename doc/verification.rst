@@ -114,10 +114,13 @@ Project scripts
      - See the ECO's run record.
    * - ``scripts/tie_rule.tcl``
      - Every tie holds 1 to 8 loads, each within 50 um of its output pin in x plus y (specification, section Area recovery).
-     - The released ECO database, with 57 loads beyond 50 um (the farthest at 139.5 um), and a scratch copy of the rule with a fanout bound of 7, which fails 558 ties of the area-recovered database.
+     - The released ECO database, with 57 loads beyond 50 um (the farthest at 139.5 um), and a scratch copy of the rule with a fanout bound of 7, which fails 556 ties of the area-recovered database.
    * - ``scripts/buffer_origins.tcl`` (``make buffer_origins``)
      - Every buffer and inverter has an origin by its name, and its input is on a clock net exactly when the origin is the clock tree or a macro clock branch.
      - A scratch copy without the hold-repair row (546 cells of the frozen database of no known origin), and one that expects ``macro_clk_delay`` cells on a signal net.
+   * - ``scripts/tie_wire.py`` (``make tie_wire``)
+     - Every tie net is routed, and the routed length of all tie nets.
+     - The placed database, whose 4,048 tie nets have no route.
    * - ``scripts/tie_noise.py``
      - ngspice runs on the kit's tie cells and every measurement is found and read.
      - A model file that does not exist.

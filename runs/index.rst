@@ -196,3 +196,23 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 0
      - 558,676 frozen, 576,872 ECO
      - 37,187 frozen, 38,320 ECO
+   * - :doc:`r15_area_recovery` (area recovery, first configuration)
+     - 0dde73d, working checkout, on the ECO database of r14
+     - area-recovered final database and GDS, sign-off FAIL on ``frozen`` only
+     - +0.164
+     - 0
+     - +0.045 (fast)
+     - 0
+     - 0
+     - 543,823
+     - 33,767
+   * - :doc:`r15_area_recovery` (area recovery)
+     - 2e8ac18, working checkout, on the ECO database of r14
+     - area-recovered final database, GDS and sign-off
+     - +0.164
+     - 0
+     - +0.045 (fast)
+     - 0
+     - 0
+     - 543,903
+     - 33,778

@@ -4,7 +4,7 @@
 #
 # Each row gives an origin, a pattern for the last part of the instance name, and the sig type of the net on the
 # cell's input. The first row that matches wins. Timing-driven global placement runs repair_design and keeps its
-# buffers as place<N>, so those count as electrical repair.
+# buffers as place<N>, which stand in a row of their own.
 set origins {
   {{clock tree}        {^clkbuf_}                                       CLOCK}
   {{clock tree}        {^clkload[0-9]+$}                                CLOCK}
@@ -14,7 +14,8 @@ set origins {
   {{macro pins}        {^macro_clk_delay_[0-9]+$}                       CLOCK}
   {{macro pins}        {^macro_(driver|output)_(eco_)?[0-9]+_[0-9]+$}   SIGNAL}
   {{hold repair}       {^hold[0-9]+$}                                   SIGNAL}
-  {{electrical repair} {^(place|wire|fanout|load_slew|max_cap|max_length)[0-9]+$} SIGNAL}
+  {{placement repair}  {^place[0-9]+$}                                   SIGNAL}
+  {{electrical repair} {^(wire|fanout|load_slew|max_cap|max_length)[0-9]+$} SIGNAL}
   {{setup repair}      {^(rebuffer|split|clone)[0-9]+$}                 SIGNAL}
   {{ports}             {^(input|output)[0-9]+$}                         SIGNAL}
   {{synthesis}         {^_[0-9]+_$}                                     SIGNAL}
