@@ -448,7 +448,7 @@ The ECO changes standard cells and their routes only. The outline, the pins and 
 Area recovery
 -------------
 
-A third database, the area-recovered database (``make area_eco``, ``build/area/``), starts from the ECO database and lets one tie cell hold up to 8 loads of the same constant within 50 um (specification, section Area recovery). It removes 4,556 tie cells and changes no other cell, place or clock net. Only the tie nets that gained loads are routed again, and 3 antenna diodes are added. It takes the updated kit like the ECO database, holds no banned cell, and keeps the outline, the pins, their order, the macros, the clock tree and the supply grid, so its LEF equals the others'. Time and extract it with the updated kit.
+A third database, the area-recovered database (``make area_eco``, ``build/area/``), starts from the ECO database and lets one tie cell hold up to 8 loads of the same constant within 50 um (specification, section Area recovery). It removes 4,545 tie cells and changes no other cell, place or clock net. Only the tie nets that gained loads are routed again, and 3 antenna diodes are added. It takes the updated kit like the ECO database, holds no banned cell, and keeps the outline, the pins, their order, the macros, the clock tree and the supply grid, so its LEF equals the others'. Time and extract it with the updated kit.
 
 Hand-off views
 --------------

@@ -216,3 +216,13 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 0
      - 543,903
      - 33,778
+   * - :doc:`r16_release` (release 1.1, three databases)
+     - 2e8ac18, clean clone
+     - whole sign-off of the frozen, the ECO and the area-recovered database
+     - +0.041 frozen, +0.160 ECO, +0.164 area
+     - 0
+     - +0.038 frozen, +0.044 ECO, +0.045 area
+     - 0
+     - 0
+     - 558,676 frozen, 576,872 ECO, 543,903 area
+     - 37,187 frozen, 38,320 ECO, 33,778 area

@@ -59,7 +59,7 @@ The changed-instance report against the released ECO database (``make area_chang
                 0           0           0           0           0           0           0  moved
    changes: 879 nets routed anew or changed, 4545 nets of the start removed
 
-The project's own checks (``make checks_area``) all passed: no banned instance, 33,778 placed cells, the tie rule (largest fanout 8, farthest load 50.0 um), hold buffers 0.45%, the floorplan with the frozen macros (lane centres 311, 299, 443, 599 um from the notch corner), the pin table against the frozen database, the clock tree (macro leads 0.589 to 0.751 ns at slow), the scan flush through every chain and the worst paths. The sign-off of the second run passed every check, 30 in all, with the frozen check on ports, pins, pin order, outline, clock tree and placement. ``logic`` was added to ``keep`` after it started, and ``signoff run signoff/fpr_engine_area.toml --only frozen`` with the final configuration gave ``PASS frozen 8 of 8 items passed``, with ``placement: frozen.except allows 4545 changes``.
+The project's own checks (``make checks_area``) all passed: no banned instance, 33,778 placed cells, the tie rule (largest fanout 8, farthest load 50.0 um), hold buffers 0.45%, the floorplan with the frozen macros (lane centres 311, 299, 443, 599 um from the notch corner), the pin table against the frozen database, the clock tree (macro leads 0.589 to 0.750 ns at slow), the scan flush through every chain and the worst paths. The sign-off of the second run passed every check, 30 in all, with the frozen check on ports, pins, pin order, outline, clock tree and placement. ``logic`` was added to ``keep`` after it started, and ``signoff run signoff/fpr_engine_area.toml --only frozen`` with the final configuration gave ``PASS frozen 8 of 8 items passed``, with ``placement: frozen.except allows 4545 changes``.
 
 Before and after
 ----------------

@@ -14,6 +14,21 @@ fpr_engine,setup_slack_ns,0.040902
 fpr_engine,synth_cells,28467
 fpr_engine,timed_endpoints,15502
 fpr_engine,wire_length_um,2.00175e+06
+fpr_engine_area,bench_row_cycles,524
+fpr_engine_area,bench_settle_ext_cycles,10
+fpr_engine_area,cell_area_um2,543903
+fpr_engine_area,core_area_um2,2.92185e+06
+fpr_engine_area,die_area_um2,2.99799e+06
+fpr_engine_area,excepted_endpoints,1440
+fpr_engine_area,exceptions,8
+fpr_engine_area,hold_slack_ns,0.04524
+fpr_engine_area,max_delays_ns,66.04
+fpr_engine_area,period_ns,8.68
+fpr_engine_area,power_mw,19.8733
+fpr_engine_area,setup_slack_ns,0.164364
+fpr_engine_area,synth_cells,28467
+fpr_engine_area,timed_endpoints,15502
+fpr_engine_area,wire_length_um,2.01274e+06
 fpr_engine_eco,bench_row_cycles,524
 fpr_engine_eco,bench_settle_ext_cycles,10
 fpr_engine_eco,cell_area_um2,576872
