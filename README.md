@@ -59,7 +59,7 @@ Against the released ECO database, the area-recovered database has 4,542 fewer p
 | Area recovery, added | 0 | 0 | 0 | 0 | 3 | 0 | 3 |
 | Area recovery, removed | 0 | 0 | 0 | 0 | 0 | 4,545 | 4,545 |
 
-The kit update leaves 12,977 nets with other routes than in the frozen database, and 546 nets went with the delay cells. Sign-off's own comparison counts 1,647 cells added, 546 removed, 6,186 resized and 2,184 moved, and 13,466 nets rerouted; the difference in added cells equals the 32 antenna diodes that the ECO added. The area recovery changes the routes of 879 nets and removes 4,545, and sign-off counts 0 cells added, 4,545 removed, none resized or moved, and 5,419 nets rerouted.
+The kit update leaves 12,977 nets with other routes than in the frozen database, and 546 nets went with the delay cells. Sign-off's own comparison counts 1,647 cells added, 546 removed, 6,186 resized and 2,184 moved, and 13,466 nets rerouted; the difference in added cells equals the 32 antenna diodes that the ECO added. The area recovery changes the routes of 879 nets and removes 4,545, and the stage lists every kept tie with its loads in `build/area/tie_groups.tsv` (834 shared ties). Sign-off counts 0 cells added, 4,545 removed, none resized or moved, and 5,419 nets rerouted, for the area recovery.
 
 ## What is closed and what is open
 
