@@ -25,7 +25,9 @@ STAGE = flow/run_stage.sh
   function early flow_ci reset_xcheck scan_flush clock_tree views frozen_views \
   kit eco_ban eco_repair eco_final eco eco_views eco_changes \
   area_ties area_final area_views area_changes area_eco area_except \
-  buffer_origins tie_wire checks_frozen checks_eco checks_area signoff_frozen signoff_eco signoff_area worst_paths worst_paths_eco worst_paths_area
+  clock_rebuild clock_final clock_views clock_changes clock_eco clock_report \
+  buffer_origins tie_wire checks_frozen checks_eco checks_area checks_clock signoff_frozen signoff_eco signoff_area \
+  signoff_clock worst_paths worst_paths_eco worst_paths_area worst_paths_clock
 
 synth:
 	@test -n "$(strip $(RTL_FILES))" || { echo "synth: no RTL files"; exit 1; }
@@ -112,7 +114,7 @@ eco_views: eco_final
 	  $(VIEWS_INPUTS) -- env VIEWS_DIR=$(ECO_DIR)/views flow/views.sh
 
 # Write the hand-off views of every database
-views: frozen_views eco_views area_views
+views: frozen_views eco_views area_views clock_views
 
 # Report every instance that the ECO added, removed, resized or moved, with its reason
 eco_changes: eco_final
@@ -150,12 +152,46 @@ area_eco: area_final area_changes
 area_except: area_ties
 	python3 eco/removed_list.py $(AREA_DIR)/changes_area.tsv signoff/fpr_engine_area.removed.toml
 
-# Draw every layout for the run records, the area-recovered database as the main picture
-layout_image: final eco_final area_final
+# Clock-network power recovery on the released area-recovered database: a rebuilt clock tree
+CLOCK_DIR := $(abspath build/clock)
+CLOCK_STAGE = env BUILD_DIR=$(CLOCK_DIR) KIT_DIR=$(KIT_DIR) RELEASE_DIR=$(AREA_DIR) $(STAGE)
+
+clock_rebuild: area_final
+	@mkdir -p $(CLOCK_DIR)
+	@$(CLOCK_STAGE) clock_rebuild $(CLOCK_DIR)/9_repair.odb $(AREA_DIR)/final.stamp $(KIT_DIR)/kit.stamp $(ECO_SCRIPTS) \
+	  eco/clock.tcl -- $(OPENROAD) eco/clock.tcl
+
+clock_final: clock_rebuild
+	@$(CLOCK_STAGE) final $(CLOCK_DIR)/final.gds $(CLOCK_DIR)/clock_rebuild.stamp flow/load.tcl flow/final.tcl \
+	  flow/stream.py -- sh -c '$(OPENROAD) flow/final.tcl && \
+	  klayout -zz -r flow/stream.py -rd in_def=$(CLOCK_DIR)/final.def -rd out_gds=$(CLOCK_DIR)/final.gds'
+
+clock_views: clock_final
+	@$(CLOCK_STAGE) views $(CLOCK_DIR)/views/fpr_engine_fast.lib $(CLOCK_DIR)/final.stamp $(KIT_DIR)/kit.stamp \
+	  $(VIEWS_INPUTS) -- env VIEWS_DIR=$(CLOCK_DIR)/views flow/views.sh
+
+# Report every instance that the tree rebuild removed, added, resized or moved, against the area-recovered database
+clock_changes: clock_final
+	python3 eco/changes.py $(AREA_DIR)/final.def $(CLOCK_DIR)/final.def $(CLOCK_DIR)/reports/changed_instances.tsv \
+	  $(CLOCK_DIR)/changes_clock.tsv
+
+clock_eco: clock_final clock_changes
+
+# Report the clock network of the area-recovered and the rebuilt database from their sign-off power and parasitics
+clock_report:
+	@for name in area clock; do \
+	  openroad -python -no_init -no_splash -exit scripts/clock_report.py build/$$name/final.odb \
+	    build/signoff/$$name/power/instances.tsv build/signoff/$$name/parasitics/typ_1p20V_25C.spef \
+	    build/$$name/reports/clock_network || exit 1; \
+	done
+
+# Draw every layout for the run records, the rebuilt-tree database as the main picture
+layout_image: final eco_final area_final clock_final
 	@mkdir -p runs
 	klayout -zz -r flow/layout_image.py -rd in_gds=$(BUILD_DIR)/final.gds -rd out_png=runs/layout_frozen.png
 	klayout -zz -r flow/layout_image.py -rd in_gds=$(ECO_DIR)/final.gds -rd out_png=runs/layout_eco.png
-	klayout -zz -r flow/layout_image.py -rd in_gds=$(AREA_DIR)/final.gds -rd out_png=runs/layout.png
+	klayout -zz -r flow/layout_image.py -rd in_gds=$(AREA_DIR)/final.gds -rd out_png=runs/layout_area.png
+	klayout -zz -r flow/layout_image.py -rd in_gds=$(CLOCK_DIR)/final.gds -rd out_png=runs/layout.png
 
 # Measure the routed wire of the tie nets before and after the area recovery
 tie_wire: eco_final area_final
@@ -196,6 +232,9 @@ worst_paths_eco: eco_final
 
 worst_paths_area: area_final
 	@dir=$(AREA_DIR); export KIT_DIR=$(KIT_DIR); $(WORST_PATHS)
+
+worst_paths_clock: clock_final
+	@dir=$(CLOCK_DIR); export KIT_DIR=$(KIT_DIR); $(WORST_PATHS)
 
 # Check that no control output is unknown after both resets
 CHECK_DIR ?= build/checks
@@ -248,6 +287,10 @@ checks_eco: eco
 checks_area: area_eco
 	$(call CHECKS_CHANGED,$(AREA_DIR),tie_rule,checks_area,area)
 
+# The rebuilt-tree database is held to the same checks as the area-recovered one
+checks_clock: clock_eco
+	$(call CHECKS_CHANGED,$(CLOCK_DIR),tie_rule,checks_clock,clock)
+
 # Judge each database with the sign-off command and record its figures
 signoff_frozen: frozen_views
 	$(SIGNOFF) --record --out build/signoff/full
@@ -258,11 +301,15 @@ signoff_eco: eco_views
 signoff_area: area_views
 	signoff run signoff/fpr_engine_area.toml -j $(NUM_CORES) --record --out build/signoff/area
 
+signoff_clock: clock_views
+	signoff run signoff/fpr_engine_clock.toml -j $(NUM_CORES) --record --out build/signoff/clock
+
 # Rebuild every database from the RTL, judge each, and run the project's own checks; fail at the end if any failed
 signoff:
 	$(MAKE) clean_flow
 	$(MAKE) final
-	$(MAKE) -k -j4 -Otarget signoff_frozen signoff_eco signoff_area checks_frozen checks_eco checks_area reset_xcheck
+	$(MAKE) -k -j4 -Otarget signoff_frozen signoff_eco signoff_area signoff_clock checks_frozen checks_eco checks_area \
+	  checks_clock reset_xcheck
 
 # Check the RTL, the testbench and the mutants
 SIGNOFF = signoff run signoff/fpr_engine.toml -j $(NUM_CORES)
@@ -285,4 +332,4 @@ flow_ci: place
 ci: function flow_ci early
 
 clean_flow:
-	rm -rf $(BUILD_DIR) $(KIT_DIR) $(ECO_DIR) $(AREA_DIR)
+	rm -rf $(BUILD_DIR) $(KIT_DIR) $(ECO_DIR) $(AREA_DIR) $(CLOCK_DIR)

@@ -331,3 +331,56 @@ The distance bound keeps crosstalk on the tie net harmless. A tie net is static 
 50 um is the longest wire whose glitch stays under a quarter of the ``RESET_B`` switching threshold (VDD/2), so that it stays under half the threshold with a neighbour switching on each side. Loads of a kept tie are spread over one net, so its farthest load is the longest run in this model.
 
 The ECO lists every tie load and groups the loads of each tie master greedily. The tie that reaches the most loads that still have no tie keeps the nearest of them, up to 8, and this repeats until every load has a tie. The kept ties stay where they were released, among their loads, so no cell moves and nothing is legalized. Ties that drive a port stay as released, because the port nets are frozen. The 12 ties on the SRAMs' BIST clock inputs (``A_BIST_CLK``, ``B_BIST_CLK``) stay as released too, because sign-off counts them into the macros' clock trees, which are kept. With the released placement, the grouping keeps 444 ``tiehi`` and 390 ``tielo`` of the shared ties and removes 4,545, which frees 32,986 um2 (5.7% of the cell area). Every load then lies within 50 um of its tie, the 57 released loads beyond that included (53 of them on SRAM inputs). The leakage saved is small, 0.26 uW of the 10.2 uW at the typical corner, since a tie cell leaks 58 pW there. Only the changed tie nets are routed again, then antennas are repaired, the freed rows are filled and the GDS is written. The own check ``scripts/tie_rule.tcl`` holds the database to both bounds.
+
+Clock power
+-----------
+
+The clock network takes 9.17 mW of the 19.87 mW of the area-recovered database at the workload (sign-off, typical corner). The frozen flow built both trees from ``sg13g2_buf_16`` alone, because the tree builder picks the strongest buffer that its capacitance derate allows. A ``buf_16`` has 17.0 fF of input and 77.7 fJ of internal energy a cycle, against 2.98 fF for a register's clock pin. With a buffer every 100 um across a 2,120 um core the trees are 17 buffers deep. ``scripts/clock_report.py`` splits the network's power from sign-off's instance power and extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power
+   * - Buffer internal power (1,389 buffers and inverters, 188 of them dummy loads)
+     - 6.06 mW
+   * - Clock-gate internal power (60 gates)
+     - 0.16 mW
+   * - Switching of the tree's wire (163 mm, 29.7 pF)
+     - 1.40 mW
+   * - Switching of buffer and gate inputs (21.9 pF)
+     - 1.15 mW
+   * - Switching of register and SRAM clock pins (9.5 pF)
+     - 0.40 mW
+
+Most of the power is taken where the clock never stops. The gated branches switch at a median of 0.009 uW per fF against 0.166 uW per fF for the ungated nets, and levels 13 to 15 (the ungated registers' tree and the last levels above the gates) take 4.8 mW. The least tree that the fanout limit of 8 allows for these sinks has 512 buffers (426 leaves, 78, 8). With ``buf_4`` leaves and a ``buf_8`` trunk, at the same activity and wire, it would take about 2.85 mW.
+
+The clock-tree ECO (``make clock_eco``) removes every tree buffer and dummy load of the area-recovered database and builds the trees again with these settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - Leaf buffer
+     - ``sg13g2_buf_4``
+     - A cluster of 8 clock pins and about 120 um of wire is 43 fF, 4% of the cell's 1.2 pF limit. Its internal energy is a quarter of a ``buf_16``'s.
+   * - Trunk and root buffer
+     - ``sg13g2_buf_8``
+     - A 300 um trunk segment is 49 fF and 0.75 kohm of clock wire (0.162 fF and 2.49 ohm per um). A ``buf_8`` keeps its slew under 0.1 ns with a quarter of the ``buf_16``'s input load on its parent. A ``buf_4`` trunk made the ungated registers spread over 0.64 ns.
+   * - Cluster size and diameter
+     - 8 sinks, 60 um
+     - The fanout limit, and the diameter that the frozen tree used.
+   * - Buffer distance
+     - 300 um
+     - About 6 trunk stages from the port to the farthest corner instead of 17.
+   * - Dummy loads
+     - none
+     - They take 0.41 mW and only balance capacitance between branches.
+
+The tree builder balances the clock gates' tree against the ungated registers' tree, and moves the gates toward their registers. The gates are put back where they were released, since their enable paths were closed there. Each branch (the registers behind a gate, and the ungated registers' tree) that arrives more than 0.12 ns before the latest branch then gets a ``buf_4`` in front of its head, one at a time for up to four rounds, instead of delay chains in the other branches. A tree buffer left on the far side of a macro from all of its sinks is moved to them. Where only some of its sinks are across, they get a sibling buffer on the same parent net, so that they keep their level. The ``axil_clk`` tree is delayed at its root by ``buf_4`` stages until its registers' mean arrival is within 0.05 ns of the ``core_clk`` registers', and each macro hangs on its own ``buf_4`` from the tree point that gives it a lead of about 0.6 ns, as in the frozen flow.
+
+On estimated parasitics these settings give 1,019 tree buffers (819 ``buf_8``, 200 ``buf_4``), a register skew of 0.46 ns (0.47 ns for the released tree) and a mean ``core_clk`` arrival of 2.33 ns at the slow corner. At the workload's activity the clock network then takes half of the released tree's power. Sign-off's figure is therefore expected at about 4.6 mW, 50% below the area-recovered database, with the total about 4 mW lower and a register skew of about 0.72 ns, since sign-off has read 0.26 ns more than the estimate on the released tree. The trees are longer than the least tree, because the builder branches its trunk in two at each level.
+
+Setup and hold are then repaired on extracted parasitics in up to three rounds, as in the kit-update ECO, with a hold margin of 0.06 ns. Only new and resized cells move, the changed nets are routed again, antennas are repaired, the rows are filled and the GDS is written. The frozen flow, the kit-update ECO and the area recovery are not changed.

@@ -1,0 +1,557 @@
+# Rebuilt clock tree
+
+source [file join [file dirname [file normalize [info script]]] common.tcl]
+set release_dir [file normalize $::env(RELEASE_DIR)]
+load_eco $release_dir/final.odb
+set block [ord::get_db_block]
+puts "eco: start from $release_dir/final.odb"
+
+# Tree settings, derived in the specification's section Clock power
+set leaf_buffer sg13g2_buf_4
+set trunk_buffer sg13g2_buf_8
+set root_buffer sg13g2_buf_8
+set cluster_size 8
+set cluster_diameter 60
+set buffer_distance 300
+set macro_lead 0.6
+
+# Note the released cells and routes
+remove_fillers
+set released [snapshot]
+set places [pin_places]
+global_route -start_incremental
+
+# List the clock network from both clock ports
+#
+# Buffers and inverters reached from a port through buffers and clock gates belong to the tree. A buffer or inverter
+# on a clock net that drives nothing is a dummy load.
+proc clock_network {} {
+  set block [ord::get_db_block]
+  set tree {}
+  set dummies {}
+  set gates {}
+  set pending [lmap port {core_clk axil_clk} {[$block findBTerm $port] getNet}]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} {
+        continue
+      }
+      set inst [$pin getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_*lgcp_1 $master]} {
+        lappend gates $inst
+        lappend pending [[$inst findITerm GCLK] getNet]
+        continue
+      }
+      if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+        continue
+      }
+      set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+      set out_net [$output getNet]
+      if {$out_net eq "NULL" || [llength [$out_net getITerms]] < 2} {
+        lappend dummies $inst
+        continue
+      }
+      if {[string match sg13g2_inv_* $master]} {
+        error "eco: inverter [$inst getName] drives the clock network"
+      }
+      lappend tree $inst
+      lappend pending $out_net
+    }
+  }
+  return [list $tree $dummies $gates]
+}
+
+# Count the clock cells by master
+proc count_masters {label insts} {
+  set counts [dict create]
+  foreach inst $insts {
+    dict incr counts [[$inst getMaster] getName]
+  }
+  puts "eco: $label: [llength $insts] cells, [join [lmap {master count} $counts {list $count $master}] {, }]"
+}
+
+# Report the registers' clock arrivals at the slow corner
+#
+# Register skew is the spread of arrivals at the clock pins of the registers of one clock, clock gates and macros left
+# out, as sign-off and the clock-tree check measure it.
+proc report_tree {label} {
+  foreach clock {core_clk axil_clk} {
+    set times {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set cell [[[$pin instance] cell] name]
+      if {![string match sg13g2_*lgcp* $cell] && ![string match RM_IHPSG13_* $cell]} {
+        lappend times [get_property $pin arrival_max_rise]
+      }
+    }
+    set times [lsort -real $times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts [format "eco: %s: %s registers %d, arrival %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" $label $clock \
+      [llength $times] [lindex $times 0] [lindex $times end] $mean [expr {[lindex $times end] - [lindex $times 0]}]]
+  }
+  report_power -corner slow
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+lassign [clock_network] tree dummies gates
+count_masters "released tree" $tree
+count_masters "released dummy loads" $dummies
+puts "eco: [llength $gates] clock gates stay"
+estimate_parasitics -placement
+report_tree "released tree, placement estimate"
+
+# Remove the tree and the dummy loads
+#
+# Each buffer's loads join its input net, so the ports end up driving the clock gates, the registers and the macros
+# directly, and each gate its own registers.
+foreach inst $dummies {
+  odb::dbInst_destroy $inst
+}
+foreach inst $tree {
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm X] getNet]
+  foreach pin [$out_net getITerms] {
+    if {[$pin getInst] eq $inst} {
+      continue
+    }
+    $pin disconnect
+    $pin connect $in_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
+puts "eco: [llength $tree] tree buffers and [llength $dummies] dummy loads removed"
+
+# Take the macro clock pins off the tree
+#
+# The macros are clocked about macro_lead ahead of the registers to cover their long input hold, so they are hung on
+# their own buffers after the tree is built.
+set macro_clock_pins [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach name {A_CLK B_CLK} {
+    set pin [$inst findITerm $name]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    dict lappend macro_clock_pins $inst $pin
+    $pin disconnect
+  }
+}
+puts "eco: [dict size $macro_clock_pins] macros off the tree"
+
+# Build both trees
+clock_tree_synthesis \
+  -root_buf $root_buffer \
+  -buf_list [lsort -unique [list $leaf_buffer $trunk_buffer]] \
+  -tree_buf $trunk_buffer \
+  -sink_clustering_enable \
+  -sink_clustering_buffer $leaf_buffer \
+  -sink_clustering_size $cluster_size \
+  -sink_clustering_max_diameter $cluster_diameter \
+  -distance_between_buffers $buffer_distance \
+  -dont_use_dummy_load \
+  -repair_clock_nets
+
+# Put back the clock gates that the tree builder moved
+#
+# The builder moves each gate off its row toward its registers. The gates go back to their released places, where
+# their enable paths were closed.
+set restored 0
+foreach inst $gates {
+  lassign [dict get $released [$inst getName]] master x y orient
+  lassign [$inst getLocation] new_x new_y
+  if {$new_x == $x && $new_y == $y} {
+    continue
+  }
+  puts [format "eco: %s moved %.1f um by the tree builder, put back" [$inst getName] \
+    [expr {(abs($new_x - $x) + abs($new_y - $y)) / 1000.0}]]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  incr restored
+}
+puts "eco: $restored clock gates put back"
+
+# Rename the new tree buffers
+#
+# The builder reuses the released tree's names, and a reused name would read as a resized or moved cell in the
+# changed-instance report.
+set renamed 0
+foreach inst [lindex [clock_network] 0] {
+  $inst rename "[$inst getName]_r"
+  incr renamed
+}
+puts "eco: $renamed new tree buffers renamed"
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ::clock_tree_built 1
+set register_arrival [mean_clock_arrival core_clk slow]
+puts [format "eco: core_clk registers at %.3f ns on average" $register_arrival]
+
+
+# Legalize the new cells with the others locked
+legalize $released
+set cells [record_changes clock_tree $released]
+
+# Bring the tree to the sinks that a tree net reaches only round a macro
+#
+# The builder can put a tree buffer on one side of a macro with some of its sinks on the other. The wire then runs
+# round the macro's end, and the clock slew at those sinks breaks the limit. A buffer whose loads all lie across moves
+# to them. Otherwise the far sinks get a sibling buffer on the same parent net, so that their arrival keeps its level.
+# Trunk nets that run round a macro are left alone.
+estimate_parasitics -placement
+set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+set detours 0
+set moved_drivers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver [$pin getInst]
+    }
+  }
+  if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set across {}
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal] || [string match sg13g2_buf_* [[[$pin getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [[$pin getInst] getLocation] x y
+    foreach macro $macros {
+      set box [$macro getBBox]
+      if {$x < [$box xMin] || $x > [$box xMax]} {
+        continue
+      }
+      if {($y < [$box yMin] && $driver_y > [$box yMax]) || ($y > [$box yMax] && $driver_y < [$box yMin])} {
+        lappend across $pin
+        break
+      }
+    }
+  }
+  if {![llength $across]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach pin $across {
+    lassign [[$pin getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $across]
+  set center_x [expr {$sum_x / $count}]
+  set center_y [expr {$sum_y / $count}]
+
+  # Move a driver whose loads all lie across to their side
+  set loads [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+  if {[llength $loads] == $count} {
+    $driver setLocation $center_x $center_y
+    lappend moved_drivers [$driver getName]
+    continue
+  }
+
+  # Drive the far sinks from a sibling of the driver, so that they keep their level
+  set parent [[$driver findITerm A] getNet]
+  set sibling [odb::dbInst_create $block [$driver getMaster] clkbuf_detour_r$detours]
+  set branch [odb::dbNet_create $block clknet_detour_r$detours]
+  $branch setSigType CLOCK
+  [$sibling findITerm A] connect $parent
+  [$sibling findITerm X] connect $branch
+  foreach pin $across {
+    $pin disconnect
+    $pin connect $branch
+  }
+  $sibling setLocation $center_x $center_y
+  $sibling setPlacementStatus PLACED
+  incr detours
+}
+global_connect
+puts "eco: [llength $moved_drivers] tree buffers moved to their loads across a macro, $detours siblings added for\
+  loads across"
+legalize [dict remove $cells {*}$moved_drivers]
+set cells [record_changes clock_tree $cells]
+
+# Balance the branches of core_clk
+#
+# The builder balances the clock gates' own tree against the ungated registers' tree, but not the branches behind the
+# gates against each other or against that tree, whose depth and wire differ. A branch whose registers arrive more than
+# 0.12 ns before the latest one gets a buffer in front of its head (a gate's clock pin, or the input of the register
+# tree's root buffer), one at a time, for at most four rounds.
+proc branch_registers {net} {
+  set times {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} {
+        continue
+      }
+      set load [$pin getInst]
+      set master [[$load getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        lappend pending [[$load findITerm X] getNet]
+      } elseif {![string match sg13g2_*lgcp_1 $master]} {
+        lappend times [get_property [sta::find_pin "[$load getName]/[[$pin getMTerm] getName]"] arrival_max_rise]
+      }
+    }
+  }
+  return $times
+}
+proc branch_arrivals {} {
+  set block [ord::get_db_block]
+  set heads {}
+  foreach pin [[[$block findBTerm core_clk] getNet] getITerms] {
+    lappend heads [$pin getInst]
+  }
+  set pending $heads
+  set heads {}
+  while {[llength $pending]} {
+    set inst [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_*lgcp_1 $master]} {
+      lappend heads [list $inst CLK GCLK]
+    } elseif {[string match clkbuf_regs_* [$inst getName]]} {
+      lappend heads [list $inst A X]
+    } elseif {[string match sg13g2_buf_* $master]} {
+      foreach pin [[[$inst findITerm X] getNet] getITerms] {
+        if {[$pin isInputSignal]} {
+          lappend pending [$pin getInst]
+        }
+      }
+    }
+  }
+  set arrivals [dict create]
+  foreach head $heads {
+    lassign $head inst input output
+    set times [branch_registers [[$inst findITerm $output] getNet]]
+    if {[llength $times]} {
+      dict set arrivals "[$inst getName]/$input" [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+  }
+  return $arrivals
+}
+estimate_parasitics -placement
+set balanced 0
+for {set round 1} {$round <= 4} {incr round} {
+  set arrivals [branch_arrivals]
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set early [dict filter $arrivals script {head arrival} {expr {$arrival < $latest - 0.12}}]
+  puts [format "eco: balancing round %d: %d branches, latest at %.3f ns, %d earlier than %.3f ns" $round \
+    [dict size $arrivals] $latest [dict size $early] [expr {$latest - 0.12}]]
+  if {![dict size $early]} {
+    break
+  }
+  dict for {head arrival} $early {
+    set inst [[ord::get_db_block] findInst [file dirname $head]]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $leaf_buffer -load_pins [list [get_full_name [sta::find_pin $head]]] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clkbuf_balance_$balanced
+    incr balanced
+  }
+  estimate_parasitics -placement
+}
+puts "eco: $balanced buffers balance the gated branches"
+legalize $cells
+set cells [record_changes clock_tree $cells]
+
+# Measure the registers' mean arrival on the legalized tree
+estimate_parasitics -placement
+set register_arrival [mean_clock_arrival core_clk slow]
+puts [format "eco: core_clk registers at %.3f ns on average after legalization" $register_arrival]
+
+# Delay the axil_clk tree to the core_clk tree's arrival
+#
+# The two clocks are timed as one synchronous family, and the small axil_clk tree arrives early. Buffers are added at
+# its root one at a time until the mean arrivals agree within 0.05 ns.
+set axil_port [$block findBTerm axil_clk]
+set axil_x [[[lindex [$axil_port getBPins] 0] getBBox] xCenter]
+set axil_y [expr {[[[lindex [$axil_port getBPins] 0] getBBox] yMin] - 20000}]
+set stages 0
+while {$register_arrival - [mean_clock_arrival axil_clk slow] > 0.05} {
+  if {[incr stages] > 40} {
+    error "eco: axil_clk is still [format %.3f [expr {$register_arrival - [mean_clock_arrival axil_clk slow]}]] ns early"
+  }
+  insert_buffer -buffer_cell $leaf_buffer -net [[$axil_port getNet] getName] -location [list [expr {$axil_x / 1000.0}] \
+    [expr {$axil_y / 1000.0}]] -buffer_name axil_delay_r$stages
+  estimate_parasitics -placement
+}
+puts [format "eco: %d buffers bring axil_clk registers to %.3f ns on average" $stages [mean_clock_arrival axil_clk slow]]
+
+# Hang each macro on the tree
+#
+# Each macro gets a buffer beside its clock pins, fed from the nearest tree net whose driver switches about
+# macro_lead before the registers, with 0.15 ns allowed for the buffer and its input wire. Only buffers that the clock
+# reaches through buffers alone are taps, so that no macro hangs behind a clock gate.
+set tree_pins {}
+set pending [list [[$block findBTerm core_clk] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {![$pin isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    if {[$output getNet] eq "NULL"} {
+      continue
+    }
+    lappend tree_pins [list $output [get_property [sta::find_pin [$inst getName]/X] arrival_max_rise]]
+    lappend pending [$output getNet]
+  }
+}
+proc nearest_tap {x y target} {
+  global tree_pins
+  foreach window {0.2 0.4 0.8} {
+    set best ""
+    foreach entry $tree_pins {
+      lassign $entry output arrival
+      if {$arrival > $target || $arrival < $target - $window} {
+        continue
+      }
+      lassign [[$output getInst] getLocation] tap_x tap_y
+      set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 2]} {
+        set best [list $output $arrival $distance]
+      }
+    }
+    if {$best ne ""} {
+      return $best
+    }
+  }
+  error "eco: no tree net switches before [format %.3f $target] ns"
+}
+set buffer_master [[ord::get_db] findMaster $leaf_buffer]
+set halo [expr {round(10.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set index 0
+dict for {macro pins} $macro_clock_pins {
+  set pin_x [[[lindex $pins 0] getBBox] xCenter]
+  set macro_box [$macro getBBox]
+  if {[$macro getOrient] eq "MX"} {
+    set buffer_y [expr {[$macro_box yMax] + $halo}]
+  } else {
+    set buffer_y [expr {[$macro_box yMin] - $halo - [$buffer_master getHeight]}]
+  }
+  lassign [nearest_tap $pin_x $buffer_y [expr {$register_arrival - $macro_lead - 0.15}]] tap arrival
+  set buffer [odb::dbInst_create $block $buffer_master macro_clkbuf_r$index]
+  set net [odb::dbNet_create $block macro_clk_r$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$tap getNet]
+  [$buffer findITerm X] connect $net
+  foreach pin $pins {
+    $pin connect $net
+  }
+  $buffer setLocation $pin_x $buffer_y
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+global_connect
+
+legalize $cells
+set cells [record_changes clock_tree $cells]
+
+# Read the constraints again, so that port budgets count from the new tree's mean arrival
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+lassign [clock_network] tree dummies gates
+count_masters "new tree" $tree
+report_tree "new tree, placement estimate"
+
+# Report the macro leads
+proc macro_leads {} {
+  set register_arrival [mean_clock_arrival core_clk slow]
+  set leads {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![string match macro_clk_* [$net getName]]} {
+      continue
+    }
+    foreach pin [$net getITerms] {
+      if {[$pin isInputSignal]} {
+        set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+        lappend leads [list $name [expr {$register_arrival - [get_property [sta::find_pin $name] arrival_max_rise]}]]
+      }
+    }
+  }
+  return $leads
+}
+foreach entry [macro_leads] {
+  puts [format "eco: %s leads the registers by %.3f ns" {*}$entry]
+}
+write_db $build_dir/1_tree.odb
+if {[info exists ::env(CLOCK_STOP)] && $::env(CLOCK_STOP) eq "tree"} {
+  exit
+}
+
+# Repair in rounds, each on the parasitics extracted with the updated rules from the routes of the one before
+#
+# The first round estimates every net from its placement, because the new tree reuses names of released nets, whose
+# extracted parasitics would then be read onto other nets. Hold keeps a margin of 0.06 ns, so that the fast corner
+# keeps the released 0.045 ns after extraction.
+set stage ""
+set max_rounds 3
+set before $places
+for {set round 1} {$round <= $max_rounds} {incr round} {
+  if {$round > 1} {
+    if {[report_misses "round $round, before"] == 0} {
+      break
+    }
+    set before [pin_places]
+    global_route -start_incremental
+    estimate_parasitics -placement
+    read_spef -corner slow $build_dir/${stage}_slow.spef
+    read_spef -corner fast $build_dir/${stage}_fast.spef
+  } else {
+    report_misses "round 1, before"
+  }
+
+  # Repair slew, capacitance and fanout, then setup, then hold
+  strengthen_macro_pins clock_$round
+  repair_design -slew_margin 30 -cap_margin 30
+  legalize $cells
+  set cells [record_changes electrical $cells]
+  repair_timing -setup -setup_margin 0.2 -repair_tns 100
+  legalize $cells
+  set cells [record_changes setup $cells]
+  repair_timing -hold -hold_margin 0.06
+  legalize $cells
+  set cells [record_changes hold $cells]
+
+  # Route the changed nets, then extract them for the next round or the last report
+  route_changed $before
+  set cells [record_changes antenna $cells]
+  set stage 2_repair_$round
+  write_db $build_dir/$stage.odb
+  read_extracted $stage
+}
+if {$round > $max_rounds} {
+  report_misses "after $max_rounds rounds"
+}
+report_tree "new tree, extracted"
+foreach entry [macro_leads] {
+  puts [format "eco: %s leads the registers by %.3f ns" {*}$entry]
+}
+
+# Keep the last extraction for the clock-tree check
+foreach corner {slow fast} {
+  file copy -force $build_dir/${stage}_$corner.spef $build_dir/9_repair_$corner.spef
+}
+
+# Fill the rows with plain fill cells only
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+write_changes changes_clock.tsv
+save_stage 9_repair.odb
