@@ -25,7 +25,7 @@ STAGE = flow/run_stage.sh
   function early flow_ci reset_xcheck scan_flush clock_tree views frozen_views \
   kit eco_ban eco_repair eco_final eco eco_views eco_changes \
   area_ties area_final area_views area_changes area_eco area_except \
-  clock_rebuild clock_final clock_views clock_changes clock_eco clock_report \
+  clock_rebuild clock_final clock_views clock_changes clock_eco clock_report tree_power \
   buffer_origins tie_wire checks_frozen checks_eco checks_area checks_clock signoff_frozen signoff_eco signoff_area \
   signoff_clock worst_paths worst_paths_eco worst_paths_area worst_paths_clock
 
@@ -176,6 +176,13 @@ clock_changes: clock_final
 	  $(CLOCK_DIR)/changes_clock.tsv
 
 clock_eco: clock_final clock_changes
+
+# Estimate the clock power of the released and the rebuilt tree before routing, at the workload's activity
+tree_power:
+	@for db in $(AREA_DIR)/final.odb $(CLOCK_DIR)/1_tree.odb; do \
+	  env BUILD_DIR=$(CLOCK_DIR) KIT_DIR=$(KIT_DIR) CHECK_DB=$$db ACTIVITY=build/signoff/area/activity/activity.tcl \
+	    $(OPENROAD) scripts/tree_power.tcl || exit 1; \
+	done
 
 # Report the clock network of the area-recovered and the rebuilt database from their sign-off power and parasitics
 clock_report:

@@ -379,8 +379,8 @@ The clock-tree ECO (``make clock_eco``) removes every tree buffer and dummy load
      - none
      - They take 0.41 mW and only balance capacitance between branches.
 
-The tree builder balances the clock gates' tree against the ungated registers' tree, and moves the gates toward their registers. The gates are put back where they were released, since their enable paths were closed there. Each branch (the registers behind a gate, and the ungated registers' tree) that arrives more than 0.12 ns before the latest branch then gets a ``buf_4`` in front of its head, one at a time for up to four rounds, instead of delay chains in the other branches. A tree buffer left on the far side of a macro from all of its sinks is moved to them. Where only some of its sinks are across, they get a sibling buffer on the same parent net, so that they keep their level. The ``axil_clk`` tree is delayed at its root by ``buf_4`` stages until its registers' mean arrival is within 0.05 ns of the ``core_clk`` registers', and each macro hangs on its own ``buf_4`` from the tree point that gives it a lead of about 0.6 ns, as in the frozen flow.
+The tree builder balances the clock gates' tree against the ungated registers' tree, and moves the gates toward their registers. The gates are put back where they were released, since their enable paths were closed there. A tree net left with more than 8 loads is split into groups, each behind a ``buf_8``, so that all its loads keep one level. Sinks that the builder hung on a trunk buffer arrive a stage early, and a sink net more than 0.12 ns before its branch's mean gets a ``buf_4`` in front of it. Each branch (the registers behind a gate, and the ungated registers' tree) that arrives more than 0.12 ns before the latest branch then gets a ``buf_4`` in front of its head, one at a time for up to four rounds, instead of delay chains in the other branches. A tree buffer left on the far side of a macro from all of its sinks is moved to them. Where only some of its sinks are across, they get a sibling buffer on the same parent net, so that they keep their level. The ``axil_clk`` tree is delayed at its root by ``buf_4`` stages until its registers' mean arrival is within 0.05 ns of the ``core_clk`` registers', and each macro hangs on its own ``buf_4`` from the tree point that gives it a lead of about 0.6 ns, as in the frozen flow.
 
-On estimated parasitics these settings give 1,019 tree buffers (819 ``buf_8``, 200 ``buf_4``), a register skew of 0.46 ns (0.47 ns for the released tree) and a mean ``core_clk`` arrival of 2.33 ns at the slow corner. At the workload's activity the clock network then takes half of the released tree's power. Sign-off's figure is therefore expected at about 4.6 mW, 50% below the area-recovered database, with the total about 4 mW lower and a register skew of about 0.72 ns, since sign-off has read 0.26 ns more than the estimate on the released tree. The trees are longer than the least tree, because the builder branches its trunk in two at each level.
+On estimated parasitics these settings give 1,037 tree buffers (831 ``buf_8``, 206 ``buf_4``), a register skew of 0.30 ns (0.47 ns for the released tree) and a mean ``core_clk`` arrival of 2.33 ns at the slow corner. At the workload's activity the clock network takes half of the released tree's power on that estimate (``make tree_power``: 3.58 mW against 7.11 mW at the slow corner). Sign-off's figure is therefore expected at about 4.6 mW, 50% below the area-recovered database, with the total about 4.5 mW lower. Extraction makes the branches whose wire runs round the macros later than their estimate, so the register skew is expected at about 0.6 ns at sign-off, under the released 0.73 ns. The trees hold twice the buffers of the least tree, because the builder branches its trunk in two at each level, but most of those lie behind clock gates, where the clock seldom runs.
 
-Setup and hold are then repaired on extracted parasitics in up to three rounds, as in the kit-update ECO, with a hold margin of 0.06 ns. Only new and resized cells move, the changed nets are routed again, antennas are repaired, the rows are filled and the GDS is written. The frozen flow, the kit-update ECO and the area recovery are not changed.
+Setup and hold are then repaired on extracted parasitics in up to four rounds, as in the kit-update ECO. The first round repairs no hold, because the estimate shows hold misses that extraction does not. Later rounds repair hold with a margin of 0.06 ns, which the fast corner binds, and then give each endpoint with less than 0.15 ns of hold at the slow corner a ``buf_2`` in front of its pin, so that the slow corner keeps release 1.1's 0.138 ns. They also hold each macro lead within 0.40 to 0.80 ns. Only new and resized cells move, the changed nets are routed again, antennas are repaired, the rows are filled and the GDS is written. The frozen flow, the kit-update ECO and the area recovery are not changed.

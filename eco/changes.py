@@ -10,7 +10,7 @@ import collections
 import re
 import sys
 
-REASONS = ["ban", "setup", "hold", "electrical", "antenna", "tie"]
+REASONS = ["ban", "setup", "hold", "electrical", "antenna", "tie", "clock_tree"]
 
 
 def statements(path, section):
@@ -36,6 +36,16 @@ def components(path):
             continue
         cells[name.replace("\\", "")] = (master, int(x), int(y), orient)
     return cells
+
+
+def database_units(path):
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"UNITS DISTANCE MICRONS (\d+) ;", line)
+            if match:
+                return int(match.group(1))
+    print(f"changes: FAILED: {path} has no UNITS DISTANCE MICRONS line")
+    sys.exit(1)
 
 
 def routes(path):
@@ -69,6 +79,7 @@ def main():
     parser.add_argument("records", nargs="+")
     arguments = parser.parse_args()
 
+    units = database_units(arguments.eco_def)
     frozen = components(arguments.frozen_def)
     eco = components(arguments.eco_def)
     reasons = recorded(arguments.records)
@@ -84,7 +95,7 @@ def main():
         if old[0] != cell[0]:
             changes.append((name, "resized", old[0], cell[0]))
         if old[1:] != cell[1:]:
-            changes.append((name, "moved", old[0], cell[0]))
+            changes.append((name, "moved", old[0], cell[0], abs(cell[1] - old[1]) + abs(cell[2] - old[2])))
     for name, cell in frozen.items():
         if name not in eco:
             changes.append((name, "removed", cell[0], "-"))
@@ -93,7 +104,8 @@ def main():
     rows = []
     unrecorded = []
     summary = collections.Counter()
-    for name, kind, before, after in sorted(changes):
+    moves = collections.defaultdict(list)
+    for name, kind, before, after, *distance in sorted(changes):
         found = reasons.get((name, kind), [])
         if kind == "resized" and before != "-" and not found:
             found = reasons.get((name, "added"), [])
@@ -101,8 +113,11 @@ def main():
             unrecorded.append(f"{kind} {name}")
             found = ["unrecorded"]
         ordered = list(dict.fromkeys(found))
-        rows.append((name, kind, ordered[0], "+".join(ordered), before, after))
+        moved = f"{distance[0] / units:.2f}" if distance else ""
+        rows.append((name, kind, ordered[0], "+".join(ordered), before, after, moved))
         summary[(kind, ordered[0])] += 1
+        if distance:
+            moves[ordered[0]].append(distance[0] / units)
 
     # Count the nets whose routes changed
     frozen_nets = routes(arguments.frozen_def)
@@ -112,7 +127,7 @@ def main():
 
     with open(arguments.report, "w") as handle:
         handle.write("# Written by eco/changes.py: instance, change, reason, every reason recorded, master before, "
-                     "master after\n")
+                     "master after, distance moved in um (x plus y)\n")
         for row in rows:
             handle.write("\t".join(row) + "\n")
     print(f"changes: {len(rows)} changes written to {arguments.report}")
@@ -123,6 +138,10 @@ def main():
     for kind in kinds:
         counts = [summary[(kind, reason)] for reason in REASONS]
         print("  " + "".join(f"{count:>12}" for count in counts + [sum(counts)]) + f"  {kind}")
+    for reason, distances in sorted(moves.items()):
+        distances.sort()
+        print(f"changes: {len(distances)} {reason} cells moved, median {distances[len(distances) // 2]:.2f} um, "
+              f"largest {distances[-1]:.2f} um")
     print(f"changes: {rerouted} nets routed anew or changed, {dropped} nets of the start removed")
     if unrecorded:
         print(f"changes: FAILED: {len(unrecorded)} changes without a recorded reason, such as {unrecorded[:5]}")

@@ -185,6 +185,42 @@ foreach inst [lindex [clock_network] 0] {
   incr renamed
 }
 puts "eco: $renamed new tree buffers renamed"
+
+# Split the tree nets over the fanout limit of 8
+#
+# The builder can leave a root of a small tree with more children than that. Its loads are cut into groups along x,
+# each behind a trunk buffer of its own, so that they all keep one level.
+estimate_parasitics -placement
+set splits 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set loads {}
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} {
+      lassign [[$pin getInst] getLocation] x y
+      lappend loads [list $x $y "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+    }
+  }
+  set count [llength $loads]
+  if {$count <= 8} {
+    continue
+  }
+  set groups [expr {($count + 7) / 8}]
+  set size [expr {($count + $groups - 1) / $groups}]
+  set loads [lsort -integer -index 0 $loads]
+  for {set first 0} {$first < $count} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group] / 1000.0}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group] / 1000.0}]
+    insert_buffer -buffer_cell $trunk_buffer -net [$net getName] \
+      -load_pins [lmap load $group {get_full_name [sta::find_pin [lindex $load 2]]}] -location [list $x $y] \
+      -buffer_name clkbuf_split_r$splits
+    incr splits
+  }
+}
+puts "eco: $splits buffers split tree nets over the fanout limit"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
@@ -307,13 +343,12 @@ proc branch_registers {net} {
   }
   return $times
 }
-proc branch_arrivals {} {
+proc branch_heads {} {
   set block [ord::get_db_block]
-  set heads {}
+  set pending {}
   foreach pin [[[$block findBTerm core_clk] getNet] getITerms] {
-    lappend heads [$pin getInst]
+    lappend pending [$pin getInst]
   }
-  set pending $heads
   set heads {}
   while {[llength $pending]} {
     set inst [lindex $pending end]
@@ -331,8 +366,11 @@ proc branch_arrivals {} {
       }
     }
   }
+  return $heads
+}
+proc branch_arrivals {} {
   set arrivals [dict create]
-  foreach head $heads {
+  foreach head [branch_heads] {
     lassign $head inst input output
     set times [branch_registers [[$inst findITerm $output] getNet]]
     if {[llength $times]} {
@@ -341,27 +379,120 @@ proc branch_arrivals {} {
   }
   return $arrivals
 }
-estimate_parasitics -placement
-set balanced 0
-for {set round 1} {$round <= 4} {incr round} {
-  set arrivals [branch_arrivals]
-  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-  set early [dict filter $arrivals script {head arrival} {expr {$arrival < $latest - 0.12}}]
-  puts [format "eco: balancing round %d: %d branches, latest at %.3f ns, %d earlier than %.3f ns" $round \
-    [dict size $arrivals] $latest [dict size $early] [expr {$latest - 0.12}]]
-  if {![dict size $early]} {
-    break
+
+# Bring early sink nets to their branch
+#
+# Within a branch, sinks that the builder hung on a trunk buffer instead of a leaf buffer arrive a stage early. Each
+# net whose sinks arrive more than 0.12 ns before their branch's mean gets a buffer in front of them.
+proc sink_nets {net} {
+  set nets [dict create]
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} {
+        continue
+      }
+      set load [$pin getInst]
+      set master [[$load getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        lappend pending [[$load findITerm X] getNet]
+      } elseif {![string match sg13g2_*lgcp_1 $master]} {
+        set name "[$load getName]/[[$pin getMTerm] getName]"
+        dict lappend nets $net [list $name [get_property [sta::find_pin $name] arrival_max_rise]]
+      }
+    }
   }
-  dict for {head arrival} $early {
-    set inst [[ord::get_db_block] findInst [file dirname $head]]
-    lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell $leaf_buffer -load_pins [list [get_full_name [sta::find_pin $head]]] \
-      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clkbuf_balance_$balanced
-    incr balanced
-  }
-  estimate_parasitics -placement
+  return $nets
 }
-puts "eco: $balanced buffers balance the gated branches"
+# Move a clock pin one level up the tree
+#
+# The pin joins the input net of the buffer that drives it, if that net has room under the fanout limit.
+proc retap {pin} {
+  set driver ""
+  foreach term [[$pin getNet] getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    }
+  }
+  if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    return 0
+  }
+  set parent [[$driver findITerm A] getNet]
+  if {[llength [lmap term [$parent getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]] >= 8} {
+    return 0
+  }
+  $pin disconnect
+  $pin connect $parent
+  return 1
+}
+
+# Insert a leaf buffer in front of some clock pins, at their center
+proc delay_pins {names buffer_name} {
+  set sum_x 0
+  set sum_y 0
+  foreach name $names {
+    lassign [[[ord::get_db_block] findInst [file dirname $name]] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $names]
+  insert_buffer -buffer_cell $::leaf_buffer -load_pins [lmap name $names {get_full_name [sta::find_pin $name]}] \
+    -location [list [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}]] -buffer_name $buffer_name
+}
+
+# Bring each sink net to its branch
+#
+# Within a branch, sinks that the builder hung on a trunk buffer instead of a leaf buffer arrive a stage early. A net
+# whose sinks arrive more than 0.12 ns before their branch's mean gets a buffer in front of them.
+set ::leveled 0
+proc level_sink_nets {label} {
+  set early 0
+  foreach head [branch_heads] {
+    lassign $head inst input output
+    set nets [sink_nets [[$inst findITerm $output] getNet]]
+    set times [concat {*}[lmap sinks [dict values $nets] {lmap sink $sinks {lindex $sink 1}}]]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    dict for {net sinks} $nets {
+      set net_mean [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
+      if {$net_mean < $mean - 0.12} {
+        delay_pins [lmap sink $sinks {lindex $sink 0}] clkbuf_level_$::leveled
+        incr ::leveled
+        incr early
+      }
+    }
+  }
+  puts "eco: $label: $early early sink nets delayed"
+}
+
+# Delay the early branches
+set ::balanced 0
+proc delay_branches {heads} {
+  foreach head $heads {
+    delay_pins [list $head] clkbuf_balance_$::balanced
+    incr ::balanced
+  }
+}
+proc balance_to_latest {} {
+  for {set round 1} {$round <= 4} {incr round} {
+    set arrivals [branch_arrivals]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set early [dict keys [dict filter $arrivals script {head arrival} {expr {$arrival < $latest - 0.12}}]]
+    puts [format "eco: balancing round %d: %d branches, latest at %.3f ns, %d earlier than %.3f ns" $round \
+      [dict size $arrivals] $latest [llength $early] [expr {$latest - 0.12}]]
+    if {![llength $early]} {
+      break
+    }
+    delay_branches $early
+    estimate_parasitics -placement
+  }
+}
+estimate_parasitics -placement
+level_sink_nets "tree"
+estimate_parasitics -placement
+balance_to_latest
+puts "eco: $::balanced buffers balance the gated branches"
 legalize $cells
 set cells [record_changes clock_tree $cells]
 
@@ -489,6 +620,95 @@ proc macro_leads {} {
 foreach entry [macro_leads] {
   puts [format "eco: %s leads the registers by %.3f ns" {*}$entry]
 }
+
+# Hold each macro's lead inside 0.40 to 0.80 ns
+#
+# A macro that leads by more gets a buffer in front of its own clock buffer. One that leads by less has its clock
+# buffer moved one level up the tree.
+set ::macro_delays 0
+proc hold_macro_leads {label} {
+  set delayed 0
+  set moved 0
+  foreach entry [macro_leads] {
+    lassign $entry name lead
+    set net [[[ord::get_db_block] findInst [file dirname $name]] findITerm [file tail $name]]
+    set net [$net getNet]
+    set buffer ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set buffer [$term getInst]
+      }
+    }
+    if {$lead > 0.80 && $buffer ne ""} {
+      delay_pins [list "[$buffer getName]/A"] macro_clk_delay_r$::macro_delays
+      incr ::macro_delays
+      incr delayed
+    } elseif {$lead < 0.40 && $buffer ne ""} {
+      incr moved [retap [$buffer findITerm A]]
+    }
+  }
+  puts "eco: $label: $delayed macro branches delayed, $moved moved up"
+}
+
+# Count what the repair rounds are for, beyond the electrical misses
+#
+# The rounds go on until setup and hold keep the margins that release 1.1 had and every macro lead lies inside 0.40
+# to 0.80 ns. The skew is reported, not repaired here: balancing the branches again on extraction was tried, and each
+# buffer step (0.15 to 0.3 ns at the slow corner) overshot the window, so the skew grew from round to round.
+proc tree_misses {label} {
+  set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
+  set times {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set cell [[[$pin instance] cell] name]
+    if {![string match sg13g2_*lgcp* $cell] && ![string match RM_IHPSG13_* $cell]} {
+      lappend times [get_property $pin arrival_max_rise]
+    }
+  }
+  set skew [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+  set leads [lmap entry [macro_leads] {lindex $entry 1}]
+  set slow [slow_hold]
+  set misses [expr {($setup < 0.20) + ($hold < 0.05) + ($slow < 0.14) + \
+    ([tcl::mathfunc::min {*}$leads] < 0.40) + ([tcl::mathfunc::max {*}$leads] > 0.80)}]
+  puts [format "eco: %s: setup %.3f ns, hold %.3f ns (slow %.3f ns), core_clk skew %.3f ns, macro leads %.3f to %.3f\
+    ns, %d misses" $label $setup $hold $slow $skew [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] \
+    $misses]
+  return $misses
+}
+# Delay the endpoints whose hold is short at the slow corner alone
+#
+# The repair holds one margin at both corners, which the fast corner binds. Release 1.1 kept 0.138 ns of hold at the
+# slow corner, where the new tree's late branches leave less on some port and scan paths. Each endpoint under the
+# given slack at the slow corner, with at least 0.5 ns of setup slack, gets a drive-2 buffer in front of its pin.
+# Output ports are left to the repair.
+set ::mended 0
+proc slow_hold_ends {margin} {
+  return [find_timing_paths -path_delay min -corner slow -group_path_count 1000 -endpoint_path_count 1 \
+    -unique_paths_to_endpoint -slack_max $margin]
+}
+proc mend_slow_hold {margin} {
+  set names [lmap path_end [slow_hold_ends $margin] {get_full_name [$path_end pin]}]
+  set count 0
+  set skipped 0
+  foreach name $names {
+    set pin [sta::find_pin $name]
+    if {$pin eq "" || [sta::sta_to_db_pin $pin] eq "NULL" || [get_property $pin slack_max] < 0.5} {
+      incr skipped
+      continue
+    }
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list $name] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name hold_slow_$::mended
+    incr ::mended
+    incr count
+  }
+  puts "eco: $count endpoints under [format %.2f $margin] ns of slow hold delayed, $skipped left for their setup"
+}
+proc slow_hold {} {
+  set slacks [lmap path_end [find_timing_paths -path_delay min -corner slow -group_path_count 1 -endpoint_path_count 1] \
+    {$path_end slack}]
+  return [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] * 1e9 : 1e3}]
+}
 write_db $build_dir/1_tree.odb
 if {[info exists ::env(CLOCK_STOP)] && $::env(CLOCK_STOP) eq "tree"} {
   exit
@@ -497,18 +717,30 @@ if {[info exists ::env(CLOCK_STOP)] && $::env(CLOCK_STOP) eq "tree"} {
 # Repair in rounds, each on the parasitics extracted with the updated rules from the routes of the one before
 #
 # The first round estimates every net from its placement, because the new tree reuses names of released nets, whose
-# extracted parasitics would then be read onto other nets. Hold keeps a margin of 0.06 ns, so that the fast corner
+# extracted parasitics would then be read onto other nets. It repairs no hold, since the estimate shows hold misses
+# that extraction does not, and each would cost a buffer. Hold keeps a margin of 0.06 ns, so that the fast corner
 # keeps the released 0.045 ns after extraction.
 set stage ""
-set max_rounds 3
+set max_rounds 4
 set before $places
 for {set round 1} {$round <= $max_rounds} {incr round} {
   if {$round > 1} {
-    if {[report_misses "round $round, before"] == 0} {
+    if {[report_misses "round $round, before"] + [tree_misses "round $round, before"] == 0} {
       break
     }
     set before [pin_places]
     global_route -start_incremental
+    estimate_parasitics -placement
+    read_spef -corner slow $build_dir/${stage}_slow.spef
+    read_spef -corner fast $build_dir/${stage}_fast.spef
+
+    # Hold the macro leads on the extracted parasitics
+    #
+    # The parasitics are read again afterwards, because a clock buffer moved up the tree leaves the estimator in a
+    # state that stops the next repair (EST-0104).
+    hold_macro_leads "round $round"
+    legalize $cells
+    set cells [record_changes clock_tree $cells]
     estimate_parasitics -placement
     read_spef -corner slow $build_dir/${stage}_slow.spef
     read_spef -corner fast $build_dir/${stage}_fast.spef
@@ -524,9 +756,12 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   repair_timing -setup -setup_margin 0.2 -repair_tns 100
   legalize $cells
   set cells [record_changes setup $cells]
-  repair_timing -hold -hold_margin 0.06
-  legalize $cells
-  set cells [record_changes hold $cells]
+  if {$round > 1} {
+    repair_timing -hold -hold_margin 0.06
+    mend_slow_hold 0.15
+    legalize $cells
+    set cells [record_changes hold $cells]
+  }
 
   # Route the changed nets, then extract them for the next round or the last report
   route_changed $before
@@ -537,6 +772,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
 }
 if {$round > $max_rounds} {
   report_misses "after $max_rounds rounds"
+  tree_misses "after $max_rounds rounds"
 }
 report_tree "new tree, extracted"
 foreach entry [macro_leads] {

@@ -26,6 +26,7 @@ ORIGINS = (
     ("split", "clkbuf_split"),
     ("detour", "clkbuf_detour"),
     ("branch balance", "clkbuf_balance_"),
+    ("sink level", "clkbuf_level_"),
     ("tree", "clkbuf_"),
     ("balancing delay", "delaybuf_"),
     ("dummy load", "clkload"),
@@ -647,17 +648,23 @@ with open(os.path.join(args.out_dir, "6_least_tree_domains.tsv"), "w") as out:
         out.write(f"{plain(domain)}\t{clock_of[domain]}\t{domains[domain]}\t{','.join(map(str, tree))}\n")
 
 # Estimate the power of the least tree
-for master in (args.leaf, args.trunk, "sg13g2_buf_16"):
+#
+# The internal power of each new buffer is scaled from the measured mean of the tree's most common buffer master.
+masters = collections.Counter(s.master for s in stages.values() if s.kind != "gate" and not s.dummy)
+if not masters:
+    fail("the clock network holds no buffer to scale the estimate from")
+reference_master = masters.most_common(1)[0][0]
+for master in (args.leaf, args.trunk, reference_master):
     if master not in cells or cells[master].energy is None or "A" not in cells[master].pins:
         fail(f"no A to X internal power or A capacitance of {master} in the Liberty files")
-big = [s for s in stages.values() if s.master == "sg13g2_buf_16" and not s.dummy]
+big = [s for s in stages.values() if s.master == reference_master and not s.dummy]
 big_internal = sum(s.power.internal for s in big) / len(big)
 leaves = sum(t[0] for t in trees.values())
 trunks = sum(sum(t[1:]) for t in trees.values())
 # Leave out the input pin of each clock's top buffer, as the port net's switching is in no instance's power
 top_leaves = sum(1 for d, t in trees.items() if d in PORTS and len(t) == 1)
 top_trunks = sum(1 for d, t in trees.items() if d in PORTS and len(t) > 1)
-leaf, trunk, reference = cells[args.leaf], cells[args.trunk], cells["sg13g2_buf_16"]
+leaf, trunk, reference = cells[args.leaf], cells[args.trunk], cells[reference_master]
 leaf_internal = big_internal * leaf.energy / reference.energy
 trunk_internal = big_internal * trunk.energy / reference.energy
 estimate = [
@@ -677,9 +684,9 @@ estimate += [["least tree", least, f"against {network * 1e3:.3f} mW now, {(least
 table(f"   estimate at the same activity, leaf {args.leaf}, trunk {args.trunk}, mW", "6_least_tree_power.tsv",
       ["part", "mw", "inputs"], estimate, ["s", ".3f", "s"])
 report[-1:-1] = [
-    f"  internal energy, mean of the first rows of rise_power and fall_power, A to X: sg13g2_buf_16 "
+    f"  internal energy, mean of the first rows of rise_power and fall_power, A to X: {reference_master} "
     f"{reference.energy:.2f} fJ, {args.leaf} {leaf.energy:.2f} fJ, {args.trunk} {trunk.energy:.2f} fJ",
-    f"  measured mean internal power of the {len(big)} sg13g2_buf_16 tree buffers (dummy loads left out): "
+    f"  measured mean internal power of the {len(big)} {reference_master} tree buffers (dummy loads left out): "
     f"{big_internal * 1e6:.3f} uW, scaled by the energy ratio",
     f"  assumed: the least tree keeps the present clock wire ({switching['wire'] * 1e3:.3f} mW); a shorter tree "
     "would save part of it",
