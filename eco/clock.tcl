@@ -190,37 +190,43 @@ puts "eco: $renamed new tree buffers renamed"
 #
 # The builder can leave a root of a small tree with more children than that. Its loads are cut into groups along x,
 # each behind a trunk buffer of its own, so that they all keep one level.
-estimate_parasitics -placement
-set splits 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
-    continue
-  }
-  set loads {}
-  foreach pin [$net getITerms] {
-    if {[$pin isInputSignal]} {
-      lassign [[$pin getInst] getLocation] x y
-      lappend loads [list $x $y "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+set ::splits 0
+proc split_wide_nets {label} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set loads {}
+    foreach pin [$net getITerms] {
+      if {[$pin isInputSignal]} {
+        lassign [[$pin getInst] getLocation] x y
+        lappend loads [list $x $y "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+      }
+    }
+    set count [llength $loads]
+    if {$count <= 8} {
+      continue
+    }
+    set groups [expr {($count + 7) / 8}]
+    set size [expr {($count + $groups - 1) / $groups}]
+    set loads [lsort -integer -index 0 $loads]
+    for {set first 0} {$first < $count} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group] / 1000.0}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group] / 1000.0}]
+      insert_buffer -buffer_cell $::trunk_buffer -net [$net getName] \
+        -load_pins [lmap load $group {get_full_name [sta::find_pin [lindex $load 2]]}] -location [list $x $y] \
+        -buffer_name clkbuf_split_r$::splits
+      incr ::splits
+      incr split
     }
   }
-  set count [llength $loads]
-  if {$count <= 8} {
-    continue
-  }
-  set groups [expr {($count + 7) / 8}]
-  set size [expr {($count + $groups - 1) / $groups}]
-  set loads [lsort -integer -index 0 $loads]
-  for {set first 0} {$first < $count} {incr first $size} {
-    set group [lrange $loads $first [expr {$first + $size - 1}]]
-    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group] / 1000.0}]
-    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group] / 1000.0}]
-    insert_buffer -buffer_cell $trunk_buffer -net [$net getName] \
-      -load_pins [lmap load $group {get_full_name [sta::find_pin [lindex $load 2]]}] -location [list $x $y] \
-      -buffer_name clkbuf_split_r$splits
-    incr splits
-  }
+  puts "eco: $label: $split buffers split tree nets over the fanout limit"
 }
-puts "eco: $splits buffers split tree nets over the fanout limit"
+estimate_parasitics -placement
+split_wide_nets "tree"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
@@ -296,7 +302,16 @@ foreach net [$block getNets] {
   }
 
   # Drive the far sinks from a sibling of the driver, so that they keep their level
+  #
+  # Where the parent net is full, the far sinks get a buffer behind the driver instead, a level later.
   set parent [[$driver findITerm A] getNet]
+  if {[llength [lmap term [$parent getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]] >= 8} {
+    insert_buffer -buffer_cell $leaf_buffer -net [$net getName] \
+      -load_pins [lmap pin $across {get_full_name [sta::find_pin "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]}] \
+      -location [list [expr {$center_x / 1000.0}] [expr {$center_y / 1000.0}]] -buffer_name clkbuf_detour_r$detours
+    incr detours
+    continue
+  }
   set sibling [odb::dbInst_create $block [$driver getMaster] clkbuf_detour_r$detours]
   set branch [odb::dbNet_create $block clknet_detour_r$detours]
   $branch setSigType CLOCK
@@ -589,6 +604,10 @@ dict for {macro pins} $macro_clock_pins {
 }
 global_connect
 
+# Split again the nets that the detours and the balancing left over the fanout limit
+estimate_parasitics -placement
+split_wide_nets "balanced tree"
+
 legalize $cells
 set cells [record_changes clock_tree $cells]
 
@@ -679,7 +698,8 @@ proc tree_misses {label} {
 #
 # The repair holds one margin at both corners, which the fast corner binds. Release 1.1 kept 0.138 ns of hold at the
 # slow corner, where the new tree's late branches leave less on some port and scan paths. Each endpoint under the
-# given slack at the slow corner, with at least 0.5 ns of setup slack, gets a drive-2 buffer in front of its pin.
+# given slack at the slow corner, with at least 0.3 ns of setup slack, gets a drive-2 buffer in front of its pin, which
+# adds about 0.1 ns there.
 # Output ports are left to the repair.
 set ::mended 0
 proc slow_hold_ends {margin} {
@@ -692,7 +712,7 @@ proc mend_slow_hold {margin} {
   set skipped 0
   foreach name $names {
     set pin [sta::find_pin $name]
-    if {$pin eq "" || [sta::sta_to_db_pin $pin] eq "NULL" || [get_property $pin slack_max] < 0.5} {
+    if {$pin eq "" || [sta::sta_to_db_pin $pin] eq "NULL" || [get_property $pin slack_max] < 0.3} {
       incr skipped
       continue
     }
