@@ -305,14 +305,12 @@ foreach net [$block getNets] {
   #
   # Where the parent net is full, the far sinks get a buffer behind the driver instead, a level later.
   set parent [[$driver findITerm A] getNet]
+  set master [$driver getMaster]
   if {[llength [lmap term [$parent getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]] >= 8} {
-    insert_buffer -buffer_cell $leaf_buffer -net [$net getName] \
-      -load_pins [lmap pin $across {get_full_name [sta::find_pin "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]}] \
-      -location [list [expr {$center_x / 1000.0}] [expr {$center_y / 1000.0}]] -buffer_name clkbuf_detour_r$detours
-    incr detours
-    continue
+    set parent $net
+    set master [[ord::get_db] findMaster $leaf_buffer]
   }
-  set sibling [odb::dbInst_create $block [$driver getMaster] clkbuf_detour_r$detours]
+  set sibling [odb::dbInst_create $block $master clkbuf_detour_r$detours]
   set branch [odb::dbNet_create $block clknet_detour_r$detours]
   $branch setSigType CLOCK
   [$sibling findITerm A] connect $parent
@@ -646,27 +644,34 @@ foreach entry [macro_leads] {
 # buffer moved one level up the tree.
 set ::macro_delays 0
 proc hold_macro_leads {label} {
-  set delayed 0
-  set moved 0
+  set early {}
+  set late {}
   foreach entry [macro_leads] {
     lassign $entry name lead
-    set net [[[ord::get_db_block] findInst [file dirname $name]] findITerm [file tail $name]]
-    set net [$net getNet]
-    set buffer ""
+    set net [[[[ord::get_db_block] findInst [file dirname $name]] findITerm [file tail $name]] getNet]
     foreach term [$net getITerms] {
       if {[$term isOutputSignal]} {
-        set buffer [$term getInst]
+        if {$lead > 0.80} {
+          lappend early [[$term getInst] getName]
+        } elseif {$lead < 0.40} {
+          lappend late [[$term getInst] getName]
+        }
       }
     }
-    if {$lead > 0.80 && $buffer ne ""} {
-      delay_pins [list "[$buffer getName]/A"] macro_clk_delay_r$::macro_delays
-      incr ::macro_delays
-      incr delayed
-    } elseif {$lead < 0.40 && $buffer ne ""} {
-      incr moved [retap [$buffer findITerm A]]
-    }
   }
-  puts "eco: $label: $delayed macro branches delayed, $moved moved up"
+
+  # Delay before moving, and each clock buffer once, since both clock pins of a macro share it
+  set early [lsort -unique $early]
+  set late [lsort -unique $late]
+  foreach buffer $early {
+    delay_pins [list "$buffer/A"] macro_clk_delay_r$::macro_delays
+    incr ::macro_delays
+  }
+  set moved 0
+  foreach buffer $late {
+    incr moved [retap [[[ord::get_db_block] findInst $buffer] findITerm A]]
+  }
+  puts "eco: $label: [llength $early] macro branches delayed, $moved moved up"
 }
 
 # Count what the repair rounds are for, beyond the electrical misses
