@@ -450,10 +450,12 @@ Area recovery
 
 A third database, the area-recovered database (``make area_eco``, ``build/area/``), starts from the ECO database and lets one tie cell hold up to 8 loads of the same constant within 50 um (specification, section Area recovery). It removes 4,545 tie cells and changes no other cell, place or clock net. Only the tie nets that gained loads are routed again, and 3 antenna diodes are added. It takes the updated kit like the ECO database, holds no banned cell, and keeps the outline, the pins, their order, the macros, the clock tree and the supply grid, so its LEF equals the others'. Time and extract it with the updated kit.
 
+A fourth database, the rebuilt-tree database (``make clock_eco``, ``build/clock/``), starts from the area-recovered database and builds both clock trees again for power (specification, section Clock power). It removes every clock-tree buffer and dummy load, builds trees of ``sg13g2_buf_8`` and ``sg13g2_buf_4``, hangs the macros at their lead again, adds hold buffers, and routes the changed nets again. The clock gates, the registers, the macros and every other cell stay where they were. It takes the updated kit, holds no banned cell, and keeps the outline, the pins, their order, the macros and the supply grid, so its LEF equals the others'. Its insertion delays differ from the other databases', so take them from its own model SDC headers. Time and extract it with the updated kit.
+
 Hand-off views
 --------------
 
-Each database is handed over as GDS, LEF, Liberty, netlist, SPEF and SDC. ``make views`` writes the views of all three databases. ``make frozen_views`` alone writes those of the frozen database to ``build/flow/views/``, ``make eco_views`` alone those of the ECO database to ``build/eco/views/``, and ``make area_views`` alone those of the area-recovered database to ``build/area/views/``. The last two are written with the updated kit, whose standard-cell Liberty and extraction rules replace the installed kit's (``flow/views.sh`` with ``BUILD_DIR``, ``KIT_DIR`` and ``VIEWS_DIR`` set). Every set takes the LEFs and the SRAM views from the installed kit.
+Each database is handed over as GDS, LEF, Liberty, netlist, SPEF and SDC. ``make views`` writes the views of all four databases. ``make frozen_views`` alone writes those of the frozen database to ``build/flow/views/``, ``make eco_views`` alone those of the ECO database to ``build/eco/views/``, ``make area_views`` alone those of the area-recovered database to ``build/area/views/``, and ``make clock_views`` alone those of the rebuilt-tree database to ``build/clock/views/``. The last three are written with the updated kit, whose standard-cell Liberty and extraction rules replace the installed kit's (``flow/views.sh`` with ``BUILD_DIR``, ``KIT_DIR`` and ``VIEWS_DIR`` set). Every set takes the LEFs and the SRAM views from the installed kit.
 
 .. list-table::
    :header-rows: 1
@@ -483,7 +485,7 @@ Each database is handed over as GDS, LEF, Liberty, netlist, SPEF and SDC. ``make
      - Functional constraints as timed with the clock trees built. The port budgets are tied to an internal register clock pin (``-reference_pin``).
      - Flat timing
 
-Place and route the chip with the LEF, time it with the Liberty models and the model SDC of each corner, time it flat with the netlist, the SPEF and the netlist SDC, and run DRC and LVS with the GDS. Check the ECO and area-recovered sets in the same way as the frozen one. Their LEF pins and the pin table above must not change.
+Place and route the chip with the LEF, time it with the Liberty models and the model SDC of each corner, time it flat with the netlist, the SPEF and the netlist SDC, and run DRC and LVS with the GDS. Check the ECO, area-recovered and rebuilt-tree sets in the same way as the frozen one. Their LEF pins and the pin table above must not change.
 
 The netlist SDC serves the netlist alone, because its reference pins do not exist in the models. The models' arcs start at the clock ports, so they contain the clock tree's insertion delay. Each model SDC therefore gives the budgets with a plain ``-clock`` and moves them by the mean clock arrival at the registers at its corner, with the port driving cells in place. An input delay grows and an output delay shrinks by that amount, and the reset bounds are shortened by it because the models' recovery arcs contain it too. Each model SDC states its insertion delays in its header. For the frozen and the ECO database (``flow/views.sh`` on ``build/flow/final.odb`` and on ``build/eco/final.odb``) they are as follows, and the area-recovered database's views give the ECO database's figures to the picosecond:
 

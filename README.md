@@ -2,7 +2,7 @@
 
 `fpr_engine` is the TFT fingerprint-panel readout engine of a display-integrated sensor controller, in IHP SG13G2 at 115.2 MHz. It sequences the gate lines of a 512 x 768 active-matrix panel, starts the AFE's conversions and turns each row burst into a corrected row of 12-bit pixels at four samples a cycle: dark and per-column baseline subtraction, per-pixel gain and a causal leakage filter across neighbouring columns whose weights adapt by sign-error feedback against shielded reference columns. It holds eight SRAM macros and, in its area-recovered database, about 34,000 placed cells in an L-shaped outline around the AFE's ADC bank.
 
-**Status: release 1.1 is commit 2e8ac18. SIGNOFF PASS on all three databases** (run record r16). Later commits change only the documents, the run records, the layout pictures and two report scripts with their make targets, which build nothing (`scripts/buffer_origins.tcl`, `scripts/tie_wire.py`). One `make signoff` run from a clean clone of that commit rebuilt the frozen database from the RTL, took it through the kit-update ECO and then through the area-recovery ECO, wrote the hand-off views of all three, ran the project's own checks on all three and the whole sign-off of the three configurations, with the limits compared against the lock. Release 1.0 (commit bd65375, run record r14) held the first two databases, and the release 1.1 run rebuilt both of them exactly: their final DEFs are byte for byte those of run r14.
+**Status: release 1.1 is commit 2e8ac18. SIGNOFF PASS on all three databases** (run record r16). Later commits add a fourth database, the rebuilt-tree database of the clock-tree ECO (`make clock_eco`, specification, section Clock power), whose development runs are in run record r17. Its release run has not finished, so it is not signed off yet, and every figure below is release 1.1's. One `make signoff` run from a clean clone of that commit rebuilt the frozen database from the RTL, took it through the kit-update ECO and then through the area-recovery ECO, wrote the hand-off views of all three, ran the project's own checks on all three and the whole sign-off of the three configurations, with the limits compared against the lock. Release 1.0 (commit bd65375, run record r14) held the first two databases, and the release 1.1 run rebuilt both of them exactly: their final DEFs are byte for byte those of run r14.
 
 - The **frozen database** is the flow's final database (`build/flow/final.odb`), built with the installed kit. The kit-update ECO starts from it. The RTL has been frozen since commit b3cc6c5, and the outline is fixed at 2120.64 x 1413.72 um (2,997,986 um2).
 - The **ECO database** (`build/eco/final.odb`) starts from the frozen final database and takes the foundry's late kit update by scripted ECO stages. The update is applied by script (`make kit`) to a copy of the installed kit in the build folder, and the installed kit is left untouched, so that the frozen database still builds. The outline, the pins, their order and the macros stay as frozen.
