@@ -226,3 +226,23 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 0
      - 558,676 frozen, 576,872 ECO, 543,903 area
      - 37,187 frozen, 38,320 ECO, 33,778 area
+   * - :doc:`r17_clock_tree` (clock-tree ECO, attempts 1 and 4 signed off)
+     - 800c638 and earlier, working checkout, on the area-recovered database of r16
+     - rebuilt-tree final database and sign-off, FAIL on fanout each time
+     - +0.342 attempt 1, +0.381 attempt 4
+     - 0
+     - +0.022 attempt 1, +0.061 attempt 4 (fast)
+     - 0
+     - 0
+     - 515,916 attempt 1, 514,252 attempt 4
+     - 33,913 attempt 1, 33,702 attempt 4
+   * - :doc:`r18_release` (release 1.2, four databases)
+     - d90d8ac, clean clone
+     - whole sign-off of the four databases
+     - +0.041 frozen, +0.160 ECO, +0.164 area, +0.413 tree
+     - 0
+     - +0.038 frozen, +0.044 ECO, +0.045 area, +0.060 tree
+     - 0
+     - 0
+     - 558,676 frozen, 576,872 ECO, 543,903 area, 514,085 tree
+     - 37,187 frozen, 38,320 ECO, 33,778 area, 33,687 tree
