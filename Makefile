@@ -25,7 +25,7 @@ STAGE = flow/run_stage.sh
   function early flow_ci reset_xcheck scan_flush clock_tree views frozen_views \
   kit eco_ban eco_repair eco_final eco eco_views eco_changes \
   area_ties area_final area_views area_changes area_eco area_except \
-  clock_rebuild clock_final clock_views clock_changes clock_eco clock_report tree_power \
+  clock_rebuild clock_final clock_views clock_changes clock_eco clock_report clock_paths tree_power \
   buffer_origins tie_wire checks_frozen checks_eco checks_area checks_clock signoff_frozen signoff_eco signoff_area \
   signoff_clock worst_paths worst_paths_eco worst_paths_area worst_paths_clock
 
@@ -159,7 +159,7 @@ CLOCK_STAGE = env BUILD_DIR=$(CLOCK_DIR) KIT_DIR=$(KIT_DIR) RELEASE_DIR=$(AREA_D
 clock_rebuild: area_final
 	@mkdir -p $(CLOCK_DIR)
 	@$(CLOCK_STAGE) clock_rebuild $(CLOCK_DIR)/9_repair.odb $(AREA_DIR)/final.stamp $(KIT_DIR)/kit.stamp $(ECO_SCRIPTS) \
-	  eco/clock.tcl -- $(OPENROAD) eco/clock.tcl
+	  eco/clock.tcl scripts/clock_arrivals.tcl -- $(OPENROAD) eco/clock.tcl
 
 clock_final: clock_rebuild
 	@$(CLOCK_STAGE) final $(CLOCK_DIR)/final.gds $(CLOCK_DIR)/clock_rebuild.stamp flow/load.tcl flow/final.tcl \
@@ -183,6 +183,24 @@ tree_power:
 	  env BUILD_DIR=$(CLOCK_DIR) KIT_DIR=$(KIT_DIR) CHECK_DB=$$db ACTIVITY=build/signoff/area/activity/activity.tcl \
 	    $(OPENROAD) scripts/tree_power.tcl || exit 1; \
 	done
+
+# Trace the rebuilt tree's clock paths through the stage's databases, on the placement estimate and on extraction
+CLOCK_PATHS_DIR = $(CLOCK_DIR)/reports/clock_paths
+clock_paths: clock_rebuild
+	@mkdir -p $(CLOCK_PATHS_DIR)
+	env BUILD_DIR=$(CLOCK_DIR) KIT_DIR=$(KIT_DIR) CHECK_DB=$(CLOCK_DIR)/1_tree.odb OUT_DIR=$(CLOCK_PATHS_DIR) LABEL=tree \
+	  $(OPENROAD) scripts/clock_paths.tcl
+	@rounds=""; for db in $(CLOCK_DIR)/2_repair_*.odb; do \
+	  stage=$$(basename $$db .odb); rounds="$$rounds $$stage"; \
+	  env BUILD_DIR=$(CLOCK_DIR) KIT_DIR=$(KIT_DIR) CHECK_DB=$$db SPEF_SLOW=$(CLOCK_DIR)/$${stage}_slow.spef \
+	    SPEF_FAST=$(CLOCK_DIR)/$${stage}_fast.spef OUT_DIR=$(CLOCK_PATHS_DIR) LABEL=$$stage \
+	    $(OPENROAD) scripts/clock_paths.tcl || exit 1; \
+	done; \
+	last=$$(ls $(CLOCK_DIR)/2_repair_*.odb | sort | tail -1 | xargs basename | sed 's/.odb$$//'); \
+	python3 scripts/clock_paths.py paths $(CLOCK_PATHS_DIR)/$$last $(CLOCK_DIR)/$${last}_slow.spef 10 \
+	  > $(CLOCK_PATHS_DIR)/paths.txt && \
+	python3 scripts/clock_paths.py rounds $(CLOCK_PATHS_DIR) $$rounds > $(CLOCK_PATHS_DIR)/rounds.txt && \
+	echo "clock_paths: written to $(CLOCK_PATHS_DIR)"
 
 # Report the clock network of the area-recovered and the rebuilt database from their sign-off power and parasitics
 clock_report:

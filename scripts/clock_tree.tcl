@@ -27,61 +27,13 @@ read_spef -corner slow $::env(SPEF_SLOW)
 read_spef -corner fast $::env(SPEF_FAST)
 set_propagated_clock [all_clocks]
 sta::worst_slack_cmd max
-puts "clock_tree: [[ord::get_db_block] getName], $::env(CHECK_DB)"
+puts "clock_tree: [[ord::get_db_block] getName], [string map [list "[pwd]/" ""] $::env(CHECK_DB)]"
 
-# Read the latest rising arrival of the clock at a pin, for each clock and corner
-proc arrivals {pin} {
-  set found {}
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner clock]} {
-      continue
-    }
-    set time [expr {[$path arrival] * 1e9}]
-    if {![dict exists $found $clock $corner] || $time > [dict get $found $clock $corner]} {
-      dict set found $clock $corner $time
-    }
-  }
-  $paths finish
-  return $found
-}
-
-# Collect the clock pins of registers and macros
-#
-# Clock gates are stages of the tree, not its sinks.
-set macro_cells {}
-foreach library [[ord::get_db] getLibs] {
-  foreach master [$library getMasters] {
-    if {[$master isBlock]} {
-      lappend macro_cells [$master getName]
-    }
-  }
-}
-set registers [dict create]
-set macros [dict create]
-set unclocked {}
-foreach pin [sta::all_registers -clock_pins] {
-  set instance [$pin instance]
-  set cell [[$instance cell] name]
-  if {[string match sg13g2_*lgcp* $cell]} {
-    continue
-  }
-  set found [arrivals $pin]
-  if {![dict size $found]} {
-    lappend unclocked [sta::get_full_name $pin]
-    continue
-  }
-  dict for {clock corners} $found {
-    dict for {corner time} $corners {
-      if {$cell in $macro_cells} {
-        dict set macros $clock $corner [sta::get_full_name $pin] $time
-      } else {
-        dict lappend registers $clock,$corner $time
-      }
-    }
-  }
-}
+# Collect the clock pins of registers and macros, by the procedures that the clock-tree ECO also uses
+source [file join [file dirname [info script]] clock_arrivals.tcl]
+set sinks [clock_sink_arrivals]
+set registers [dict get $sinks registers]
+set unclocked [dict get $sinks unclocked]
 
 # Report skew and insertion delay of the registers
 set status 0
@@ -110,14 +62,14 @@ foreach corner {slow fast} {
 }
 
 # Hold each macro clock pin to its lead on the core registers
-if {![dict exists $macros core_clk slow]} {
+if {![dict exists $sinks macros core_clk slow]} {
   puts "clock_tree: FAIL, no macro clock pin on core_clk"
   exit 1
 }
 foreach corner {slow fast} {
   set leads {}
-  dict for {pin time} [dict get $macros core_clk $corner] {
-    set lead [expr {[dict get $means core_clk $corner] - $time}]
+  foreach entry [macro_clock_leads $sinks $corner] {
+    lassign $entry pin lead
     lappend leads $lead
     if {$corner eq "slow" && ($lead < $lead_min || $lead > $lead_max)} {
       puts [format "clock_tree: %s leads the registers by %.3f ns, outside %.2f to %.2f ns" $pin $lead $lead_min \

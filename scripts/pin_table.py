@@ -119,7 +119,7 @@ def order(pins):
 
 
 def read(path):
-    print(f"pin_table: reading {path}")
+    print(f"pin_table: reading {os.path.relpath(path)}")
     if path.endswith(".odb"):
         return read_database(path)
     return read_pin_order(path)
@@ -172,6 +172,7 @@ def rows_of_doc():
 
 
 def compare(reference, reference_name, other, other_name, layers):
+    reference_name, other_name = os.path.relpath(reference_name), os.path.relpath(other_name)
     if not layers:
         print("pin_table: layers not compared, since a pin order file has none")
         reference = [row[:3] + ("",) + row[4:] for row in reference]

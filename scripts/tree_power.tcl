@@ -10,7 +10,7 @@ foreach name {CHECK_DB ACTIVITY} {
 load_eco $::env(CHECK_DB)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-puts "tree_power: $::env(CHECK_DB), placement parasitics, slow corner"
+puts "tree_power: [string map [list "[pwd]/" ""] $::env(CHECK_DB)], placement parasitics, slow corner"
 
 # Read the workload's activity of every pin that sign-off simulated
 namespace eval ::so {}

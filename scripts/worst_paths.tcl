@@ -63,7 +63,7 @@ foreach library $libraries {
 # Load one corner and one mode
 #
 # The sign-off constraints take the port budgets from the mean clock arrival, so the parasitics are read first.
-puts "worst_paths: $::env(CHECK_DB), $::env(SPEF), $corner corner, $mode mode"
+puts "worst_paths: [string map [list "[pwd]/" ""] $::env(CHECK_DB)], [string map [list "[pwd]/" ""] $::env(SPEF)], $corner corner, $mode mode"
 puts "worst_paths: standard cells from $cell_dir"
 foreach library $libraries {
   read_liberty $library
@@ -282,7 +282,7 @@ if {[info exists ::env(SLACKS_OUT)] && $::env(SLACKS_OUT) ne ""} {
     fail "no endpoint to write to $::env(SLACKS_OUT)"
   }
   set out [open $::env(SLACKS_OUT) w]
-  puts $out "# scripts/worst_paths.tcl: endpoint, worst $check slack (ns), startpoint; $::env(CHECK_DB), $::env(SPEF),\
+  puts $out "# scripts/worst_paths.tcl: endpoint, worst $check slack (ns), startpoint; [string map [list "[pwd]/" ""] $::env(CHECK_DB)], [string map [list "[pwd]/" ""] $::env(SPEF)],\
     $corner, $mode, cells from $cell_dir"
   foreach name [lsort [dict keys $worst]] {
     lassign [dict get $worst $name] slack start

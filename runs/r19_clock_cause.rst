@@ -1,0 +1,147 @@
+Rebuilt tree: why extraction disagrees with the estimate, and the fix
+=====================================================================
+
+Release 1.2 (run record r18) signs off the rebuilt-tree database, but the project's clock-tree check fails on it: two SRAM clock pins lead the registers by 0.861 ns against the bar of 0.85 ns. Its register skew is 0.676 ns at sign-off where the tree was balanced to 0.316 ns on the placement estimate. This record finds the causes on the stage's own databases, and records the attempts at the fix.
+
+What was run
+------------
+
+- **Baseline.** The clock-tree ECO of release 1.2 (``eco/clock.tcl`` as in commit ac470ec) ran from a copy of the scripts in a scratch folder, at 8 threads, on the working checkout's area-recovered database. Its tree database (``1_tree.odb``) writes the same DEF, byte for byte, as run r18's. Its four repair-round databases then differ from r18's in the routes of a few nets (see Reproducibility), and its figures agree with r18's within 1 ps.
+- **Tables.** ``scripts/clock_paths.tcl`` writes every clock net (driver, loads, routed length by layer, vias) and every clock pin (latest rising arrival and slew at the slow corner) of one database, on the placement estimate and on the stage's extraction. ``scripts/clock_paths.py`` traces the paths and compares rounds. ``make clock_paths`` runs both over the stage's databases. For the baseline they ran with ``CLOCK_WIRE=kit``, the estimate that the release 1.2 stage balanced on. The report is committed as ``runs/r19_clock_paths.txt`` (generated; the latest ten register clock pins and every macro clock pin stage by stage, then the rounds).
+- **Checks of the tables.** ``clock_paths.py`` was run on a missing table and on a table cut to five columns, and stopped with status 1 on both (``clock_paths: FAIL, no table ...`` and ``... short row ...``).
+
+The latest register clock pins and the macro pins
+-------------------------------------------------
+
+On the baseline's last database (``2_repair_4``), the ``core_clk`` registers arrive at 2.191 to 2.579 ns on the estimate (skew 0.389 ns) and at 2.200 to 2.910 ns on extraction (skew 0.710 ns). The latest ten are all in the branch behind ``u_line_assembler/gen_macro[3].u_read_gate``, at 2.909 to 2.910 ns on extraction against 2.557 to 2.558 ns on the estimate. Their path, stage by stage, at the slow corner (cell delay and wire delay, estimate / extraction, in ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Driver
+     - Loads
+     - Cell
+     - Wire
+     - Routed
+   * - 0
+     - port ``core_clk``
+     - 2
+     - 
+     - 0.231 / 0.210
+     - 811 um (Metal4 593)
+   * - 1 to 4
+     - ``clkbuf_0``, ``clkbuf_1_0_0``, ``clkbuf_2_0__f``, ``delaybuf_40`` (``buf_8``)
+     - 1 to 2
+     - 0.723 / 0.733 together
+     - 0.053 / 0.037 together
+     - 46 to 497 um, mostly Metal4 and Metal5
+   * - 5
+     - ``delaybuf_41_core_clk_r`` (``buf_8``)
+     - 12, 7 of them antenna diodes
+     - 0.186 / 0.247
+     - 0.097 / 0.105
+     - 1,503 um: Metal2 323, Metal3 739, Metal4 439
+   * - 6
+     - ``clkbuf_leaf_14_core_clk_r`` (``buf_4``)
+     - 7, 4 of them antenna diodes
+     - 0.308 / 0.480
+     - 0.000 / 0.022
+     - 867 um: Metal2 242, Metal3 603
+   * - 7
+     - ``clkbuf_balance_515120`` (``buf_4``)
+     - 1
+     - 0.184 / 0.279
+     - 0.000 / 0.001
+     - 20 um
+   * - 8 to 12
+     - a balance buffer, the gate, three gated tree buffers
+     - 1 to 6
+     - 0.761 / 0.780 together
+     - 0.013 / 0.015 together
+     - 11 to 323 um, Metal2 and Metal3
+
+Over the ten paths extraction adds 0.357 ns of cell delay and -0.005 ns of wire delay against the estimate. The wire delay is estimated well; the cell delays behind two long nets are not. The slew at ``clkbuf_leaf_14_core_clk_r``'s output is 0.123 ns on the estimate and 0.336 ns on extraction: the estimate takes its net as the 40 um Steiner tree of its three real loads, at 46 fF of wire, and extraction finds 867 um of route at 190 fF, which runs 200 um down to the four antenna diodes. The earliest register (``gen_lane[0].u_lane/sum[11]``) arrives at 2.251 ns on the estimate and 2.200 ns on extraction: its path runs on Metal4 and Metal5 trunks, which carry less capacitance per um than the estimate takes.
+
+The macro clock pins arrive within 0.08 ns of their estimate on this database, but the registers' mean arrival is 0.073 ns later on extraction (2.413 against 2.340 ns), so every lead grows: 0.697 to 0.809 ns on the estimate, 0.778 to 0.861 ns on extraction. ``u_line_assembler/u_ram_0`` and ``u_ram_1`` lead by 0.861 ns, the check's failure. Their clock buffers hang where the stage first put them, on the output of a balance buffer in ``u_line_assembler``: they led by 0.800 ns on the estimate at the hang and by 0.834 ns on round 1's extraction. The stage never acted on them, because against sign-off's budget mean (``mean_clock_arrival``), 0.115 ns earlier than the registers' mean late arrival that the check uses, they read about 0.72 ns.
+
+Where the skew rose
+-------------------
+
+``clock_paths.py rounds`` compares the paths of the latest pins from one round's database to the next. From round 1 to round 2 the skew on extraction rose from 0.555 to 0.703 ns (the step that the stage prints before rounds 2 and 3; r18 printed 0.704 ns), and the latest pins came 0.150 ns later. The changes on their paths:
+
+- **The tap across the macros.** The stage had hung the clock buffers of ``u_line_assembler/u_ram_2`` and ``u_ram_3`` (``macro_clkbuf_r4`` and ``r5``) on ``clknet_leaf_14_core_clk``, whose other loads lie 200 um away on the far side of the SRAM row. Round 1 routed that net round the macros' end (875 um, 618 of them on Metal3) and put 4 antenna diodes at the two buffers' inputs. The two SRAMs then led by 0.622 ns on the estimate and by 0.345 ns on extraction.
+- **The lead fix.** Round 2's ``hold_macro_leads`` found them under 0.40 ns and moved both buffers up to the parent net ``delaynet_41_core_clk``, where they lead by 0.78 ns.
+- **The parent net.** ``delaynet_41_core_clk`` gained the two buffers and then 7 antenna diodes, and was routed again: 899 um, mostly Metal4 and Metal5, became 1,503 um with 1,062 um on Metal2 and Metal3. ``delaybuf_41``'s delay rose from 0.198 to 0.246 ns and its wire from 0.046 to 0.103 ns.
+- **The old net.** ``clknet_leaf_14_core_clk`` lost the two buffers but kept their 4 antenna diodes, 200 um away. It was routed again at 867 um, now with 242 um on Metal2 (71 before), and ``clkbuf_leaf_14``'s delay rose from 0.424 to 0.478 ns.
+
+Neither a moved or resized tree buffer nor a hold buffer on a tree net stood on those paths. Rounds 3 and 4 rerouted ten stages by a few um and added 0.006 ns.
+
+Round 1 already had the long leaf net, and its route alone made the latest branch 0.29 ns later on extraction than on the estimate (2.754 against 2.461 ns).
+
+The estimate's clock wire against extraction
+--------------------------------------------
+
+The stage estimates every clock net with the kit's clock wire (``set_wire_rc -clock``): 2.49 ohm and 0.162 fF per um on any layer. A least-squares fit of each routed clock net's total extracted capacitance and resistance (the slow-corner SPEF of round 4) against its routed length by layer and its vias gives, over 1,099 nets and 143,068 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Clock wire routed there
+     - Extracted C (fF/um)
+     - Kit layer C (fF/um)
+     - Extracted R (ohm/um)
+     - Kit layer R (ohm/um)
+   * - Metal2
+     - 32,525 um (23%)
+     - 0.241
+     - 0.189
+     - 0.43
+     - 2.54
+   * - Metal3
+     - 71,614 um (50%)
+     - 0.190
+     - 0.205
+     - 0.44
+     - 1.54
+   * - Metal4
+     - 22,145 um (15%)
+     - 0.166
+     - 0.186
+     - 0.44
+     - 0.63
+   * - Metal5
+     - 16,783 um (12%)
+     - 0.186
+     - 0.096
+     - 0.44
+     - 0.68
+   * - All clock nets (total over length)
+     - 143,068 um
+     - 0.189
+     - 0.162 (the clock wire)
+     - 2.45
+     - 2.49 (the clock wire)
+
+The fit puts 20 ohm on each via and -0.12 fF on each, so its resistance per layer is not to be read on its own; the totals are. The clock wire's resistance agrees with extraction (2.49 against 2.45 ohm per um). Its capacitance is 14% low overall, and Metal2 carries 0.241 fF per um, 49% above it.
+
+A global route was tried as the estimate instead, on a database of the fixed stage (round 1 of attempt 1 below): every net routed globally, each layer at the extracted capacitance of the table. Over the 440 clock nets above 20 fF it gives 21% more capacitance than extraction in all, with an RMS error of 25% a net. The placement estimate at 0.189 fF per um gives 5% less in all and an RMS error of 19%, but takes 24 nets more than 30% short, all of them nets that run round a macro or reach an antenna diode far off; the global route finds those. So neither estimate alone gets the late branches right, and the global route is wrong on the ordinary nets.
+
+Cause and fix
+-------------
+
+The figures that the stage judged the tree on were not the ones the check and sign-off measure:
+
+1. The stage measured the macro leads against ``mean_clock_arrival``, sign-off's budget mean, 0.115 ns before the registers' mean late arrival that the check uses. So it left two SRAMs at 0.834 ns, which the registers' later arrival after round 2 took to 0.861 ns.
+2. The stage hung macros on tree nets whose other loads lie across a macro, and then moved their buffers up the tree. Such a net is routed round the macro's end on Metal2 and Metal3, several times its Steiner length, and keeps the antenna diodes of pins that have left it. The SRAMs behind it arrived 0.33 ns late, and after the move the branch that kept the net arrived 0.35 ns late on extraction.
+3. The estimate's clock wire is 14% light overall and 49% light on Metal2, and heavy on the trunks' Metal4 and Metal5; the skew on the estimate was 0.32 ns where extraction gave 0.56 ns before any fix, and the stage balanced only on the estimate.
+
+The fix, in the clock-tree ECO (specification, section Clock power): one procedure for the leads, which the check and the stage both use (``scripts/clock_arrivals.tcl``); macro taps that no wire needs to run round a macro to reach, with room under the fanout limit, and a late macro buffer moved to such a tap with its antenna diodes; the estimate's clock wire at the extracted 0.189 fF per um; and, on each round's extraction, the tree buffers whose delay extraction makes more than 0.05 ns longer than the estimate given the next drive strength, and the earliest branches delayed where no delay can make a new latest register.
+
+Reproducibility
+---------------
+
+- **Twice from one database.** The release 1.2 stage ran again from run r18's own area-recovered database file. Its tree database and its first three repair rounds write DEFs byte for byte equal to r18's. Round 4 and the final database list the same DEF lines, sorted, but the router lists the segments of two nets in another order (18 lines), and extraction adds in that order: the figures then differ by about 0.05 ps, as between the two clean runs of commit ac470ec.
+- **From another database with the same DEF.** The working checkout's area-recovered database writes the same DEF as r18's, with the same route guides and the same pin access points. It gives the same tree database, but round 1 already routes a few nets differently (120 DEF lines), and the final DEFs differ in 1,129 sorted lines. The two databases store 3 antenna diodes and 3 filler cells under swapped object ids (for example ``ANTENNA_127`` at id 29466 in one and 30039 in the other). The stage removes the fillers first and adds about 1,300 cells, which take the freed ids in another order, and the router visits cells in id order.
+- **What the stage now fixes.** Every loop that makes a choice in ``eco/clock.tcl`` takes its nets, cells and pins in name order, and every OpenROAD step runs at the fixed thread count. Reading the database back from its DEF, which would number the objects in name order, was tried and dropped: the DEF drops the design hierarchy, and the ECO's repair procedures then found no net by its hierarchical name (``STA-0143``, then ``RSZ-3001``). The router's dependence on object ids is OpenROAD's and stays: the README rounds the figures that it moves.
