@@ -384,3 +384,53 @@ The tree builder balances the clock gates' tree against the ungated registers' t
 On estimated parasitics these settings give 1,037 tree buffers (831 ``buf_8``, 206 ``buf_4``), a register skew of 0.30 ns (0.47 ns for the released tree) and a mean ``core_clk`` arrival of 2.33 ns at the slow corner. At the workload's activity the clock network takes half of the released tree's power on that estimate (``make tree_power``: 3.58 mW against 7.11 mW at the slow corner). Sign-off's figure is therefore expected at about 4.6 mW, 50% below the area-recovered database, with the total about 4.5 mW lower. Extraction makes the branches whose wire runs round the macros later than their estimate, so the register skew is expected at about 0.6 ns at sign-off, under the released 0.73 ns. The trees hold twice the buffers of the least tree, because the builder branches its trunk in two at each level, but most of those lie behind clock gates, where the clock seldom runs.
 
 Setup and hold are then repaired on extracted parasitics in up to four rounds, as in the kit-update ECO. The first round repairs no hold, because the estimate shows hold misses that extraction does not. Later rounds repair hold with a margin of 0.06 ns, which the fast corner binds, and then give each endpoint with less than 0.15 ns of hold at the slow corner a ``buf_2`` in front of its pin, so that the slow corner keeps release 1.1's 0.138 ns. They also hold each macro lead within 0.40 to 0.80 ns. Only new and resized cells move, the changed nets are routed again, antennas are repaired, the rows are filled and the GDS is written. The frozen flow, the kit-update ECO and the area recovery are not changed.
+
+Estimate against extraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first rebuilt tree (release 1.2) was balanced to a register skew of 0.32 ns on the placement estimate, and sign-off gave 0.68 ns. Two SRAMs led the registers by 0.861 ns, over the bar. The stage's own databases show three causes (run record r19):
+
+- **The leads were measured on another mean.** The stage held each macro lead against sign-off's budget mean (``mean_clock_arrival``), which lies 0.115 ns before the registers' mean late arrival that the clock-tree check uses.
+- **Taps across a macro.** A macro buffer hung on a tree net whose other loads lie across an SRAM row makes the router take that net round the row's end on Metal2 and Metal3, several times its Steiner length. The antenna diodes put at the buffer's input stay on the net when the buffer moves. The latest branch arrived 0.35 ns later on extraction than on the estimate, all of it as cell delay behind two such nets, and the SRAMs behind the tap 0.33 ns late.
+- **The clock wire.** The estimate takes every clock net at the kit's 0.162 fF per um. Extraction gives the routed clock nets 0.189 fF per um in all, 0.241 on Metal2 and 0.166 on Metal4, where the long trunks run. Resistance agrees (2.49 against 2.45 ohm per um in all).
+
+A global route was tried as the estimate instead. On the clock nets over 20 fF it gave 21% more capacitance than extraction in all, with an RMS error of 25% a net, against 5% less and 19% for the placement estimate at the extracted figure; it did find the nets round the macros, which the placement estimate takes 30 to 80% short. So the tree is balanced on the placement estimate at the extracted figure, kept clear of the nets that it gets wrong, and then balanced again on each round's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - From
+   * - Macro lead measure
+     - the registers' mean late arrival at the slow corner, clock gates and macros left out
+     - the clock-tree check, through one procedure that both use (``scripts/clock_arrivals.tcl``)
+   * - Macro tap
+     - the nearest buffer output within 0.10 ns (then 0.20, 0.40) of a 0.6 ns lead, with fewer than 8 loads, that an L-shaped wire reaches without crossing a macro
+     - the 0.35 ns that a tap across the SRAM row cost, and the fanout limit of 8
+   * - Macro lead window
+     - 0.40 to 0.80 ns on each round's extraction; a late macro buffer moves to such a tap with the antenna diodes within 30 um of it, an early one gets a buffer in front
+     - the check's bar of 0.35 to 0.85 ns, with 0.05 ns for a rebuild's noise
+   * - Estimate's clock wire
+     - 0.189 fF and 2.49 ohm per um
+     - the routed clock nets' total extracted capacitance over their routed length (r19)
+   * - Slow tree buffer
+     - next drive strength (``buf_4`` to ``buf_8`` to ``buf_16``) where its delay on extraction exceeds its estimate by more than 0.05 ns
+     - the cell delays behind the long nets, 0.05 to 0.17 ns over their estimate (r19)
+   * - Early branch or sink net
+     - a buffer in front of it where its registers arrive within 0.10 ns of the earliest and its latest register at least 0.15 ns before the latest
+     - a buffer stage with its wire takes 0.13 to 0.15 ns at the slow corner, so no delay makes a new latest register
+   * - When to balance on extraction
+     - stronger buffers while the skew exceeds 0.40 ns; delays only where it still exceeds 0.45 ns after them
+     - each buffer in front of a gate switches at the full clock rate, and each delayed branch needs hold buffers on the paths into it (r19)
+   * - Port budgets during the repair
+     - read again after each extraction
+     - the budgets count from the registers' mean arrival, which extraction puts 0.07 to 0.14 ns before the estimate
+   * - Repair margins after the first round
+     - setup 0.42 ns, hold 0.060 ns, and a ``buf_2`` at each endpoint under 0.16 ns of slow-corner hold
+     - release 1.2's rebuilt tree at sign-off: +0.413 ns setup, +0.060 ns fast and +0.151 ns slow hold
+   * - Buffer in front of one pin
+     - ``sg13g2_buf_2``
+     - 0.0077 pJ a transition against 0.0141 for a ``buf_4``; the kit update bans ``buf_1``
+
+The stage takes its nets, cells and pins in name order in every loop that chooses, so that its choices follow the database's content. The router's do not: two area-recovered databases with equal DEFs, guides and pin access, whose cells stand under a few different object ids, give routes that differ on some nets and figures that differ by up to 1 ps (r19). The README rounds its figures to that.

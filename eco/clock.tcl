@@ -1,10 +1,12 @@
 # Rebuilt clock tree
 
 source [file join [file dirname [file normalize [info script]]] common.tcl]
+source [file join [file dirname [file normalize [info script]]] .. scripts clock_arrivals.tcl]
 set release_dir [file normalize $::env(RELEASE_DIR)]
+
 load_eco $release_dir/final.odb
 set block [ord::get_db_block]
-puts "eco: start from $release_dir/final.odb"
+puts "eco: start from [file tail $release_dir]/final.odb"
 
 # Tree settings, derived in the specification's section Clock power
 set leaf_buffer sg13g2_buf_4
@@ -14,6 +16,18 @@ set cluster_size 8
 set cluster_diameter 60
 set buffer_distance 300
 set macro_lead 0.6
+
+# Objects in name order
+#
+# Every loop that makes a choice takes its nets, cells and pins in name order, so that the stage depends on the
+# database's content and not on the order in which it stores its objects.
+proc by_name {objects} {
+  return [lmap pair [lsort -index 0 [lmap object $objects {list [$object getName] $object}]] {lindex $pair 1}]
+}
+proc iterms_by_name {net} {
+  return [lmap pair [lsort -index 0 [lmap term [$net getITerms] \
+    {list "[[$term getInst] getName]/[[$term getMTerm] getName]" $term}]] {lindex $pair 1}]
+}
 
 # Note the released cells and routes
 remove_fillers
@@ -34,7 +48,7 @@ proc clock_network {} {
   while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
-    foreach pin [$net getITerms] {
+    foreach pin [iterms_by_name $net] {
       if {![$pin isInputSignal]} {
         continue
       }
@@ -111,7 +125,7 @@ foreach inst $dummies {
 foreach inst $tree {
   set in_net [[$inst findITerm A] getNet]
   set out_net [[$inst findITerm X] getNet]
-  foreach pin [$out_net getITerms] {
+  foreach pin [iterms_by_name $out_net] {
     if {[$pin getInst] eq $inst} {
       continue
     }
@@ -128,7 +142,7 @@ puts "eco: [llength $tree] tree buffers and [llength $dummies] dummy loads remov
 # The macros are clocked about macro_lead ahead of the registers to cover their long input hold, so they are hung on
 # their own buffers after the tree is built.
 set macro_clock_pins [dict create]
-foreach inst [$block getInsts] {
+foreach inst [by_name [$block getInsts]] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
@@ -155,6 +169,7 @@ clock_tree_synthesis \
   -distance_between_buffers $buffer_distance \
   -dont_use_dummy_load \
   -repair_clock_nets
+set_clock_wire_rc
 
 # Put back the clock gates that the tree builder moved
 #
@@ -194,12 +209,12 @@ set ::splits 0
 proc split_wide_nets {label} {
   set block [ord::get_db_block]
   set split 0
-  foreach net [$block getNets] {
+  foreach net [by_name [$block getNets]] {
     if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
       continue
     }
     set loads {}
-    foreach pin [$net getITerms] {
+    foreach pin [iterms_by_name $net] {
       if {[$pin isInputSignal]} {
         lassign [[$pin getInst] getLocation] x y
         lappend loads [list $x $y "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
@@ -245,10 +260,10 @@ set cells [record_changes clock_tree $released]
 # to them. Otherwise the far sinks get a sibling buffer on the same parent net, so that their arrival keeps its level.
 # Trunk nets that run round a macro are left alone.
 estimate_parasitics -placement
-set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+set macros [lmap inst [by_name [$block getInsts]] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
 set detours 0
 set moved_drivers {}
-foreach net [$block getNets] {
+foreach net [by_name [$block getNets]] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
@@ -263,7 +278,7 @@ foreach net [$block getNets] {
   }
   lassign [$driver getLocation] driver_x driver_y
   set across {}
-  foreach pin [$net getITerms] {
+  foreach pin [iterms_by_name $net] {
     if {![$pin isInputSignal] || [string match sg13g2_buf_* [[[$pin getInst] getMaster] getName]]} {
       continue
     }
@@ -341,7 +356,7 @@ proc branch_registers {net} {
   while {[llength $pending]} {
     set net [lindex $pending end]
     set pending [lrange $pending 0 end-1]
-    foreach pin [$net getITerms] {
+    foreach pin [iterms_by_name $net] {
       if {![$pin isInputSignal]} {
         continue
       }
@@ -359,7 +374,7 @@ proc branch_registers {net} {
 proc branch_heads {} {
   set block [ord::get_db_block]
   set pending {}
-  foreach pin [[[$block findBTerm core_clk] getNet] getITerms] {
+  foreach pin [iterms_by_name [[$block findBTerm core_clk] getNet]] {
     lappend pending [$pin getInst]
   }
   set heads {}
@@ -372,7 +387,7 @@ proc branch_heads {} {
     } elseif {[string match clkbuf_regs_* [$inst getName]]} {
       lappend heads [list $inst A X]
     } elseif {[string match sg13g2_buf_* $master]} {
-      foreach pin [[[$inst findITerm X] getNet] getITerms] {
+      foreach pin [iterms_by_name [[$inst findITerm X] getNet]] {
         if {[$pin isInputSignal]} {
           lappend pending [$pin getInst]
         }
@@ -403,7 +418,7 @@ proc sink_nets {net} {
   while {[llength $pending]} {
     set net [lindex $pending end]
     set pending [lrange $pending 0 end-1]
-    foreach pin [$net getITerms] {
+    foreach pin [iterms_by_name $net] {
       if {![$pin isInputSignal]} {
         continue
       }
@@ -419,30 +434,13 @@ proc sink_nets {net} {
   }
   return $nets
 }
-# Move a clock pin one level up the tree
-#
-# The pin joins the input net of the buffer that drives it, if that net has room under the fanout limit.
-proc retap {pin} {
-  set driver ""
-  foreach term [[$pin getNet] getITerms] {
-    if {[$term isOutputSignal]} {
-      set driver [$term getInst]
-    }
-  }
-  if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-    return 0
-  }
-  set parent [[$driver findITerm A] getNet]
-  if {[llength [lmap term [$parent getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]] >= 8} {
-    return 0
-  }
-  $pin disconnect
-  $pin connect $parent
-  return 1
-}
-
 # Insert a leaf buffer in front of some clock pins, at their center
+#
+# A single clock pin (a gate's clock input, the input of a tree's root buffer or of a macro's clock buffer) gets a
+# drive-2 buffer, which takes 0.0077 pJ a transition at the slow corner against a buf_4's 0.0141 pJ, since every
+# such buffer switches at the full clock rate. The kit update bans the drive-1 buffer.
 proc delay_pins {names buffer_name} {
+  set buffer [expr {[llength $names] == 1 ? "sg13g2_buf_2" : $::leaf_buffer}]
   set sum_x 0
   set sum_y 0
   foreach name $names {
@@ -451,7 +449,7 @@ proc delay_pins {names buffer_name} {
     incr sum_y $y
   }
   set count [llength $names]
-  insert_buffer -buffer_cell $::leaf_buffer -load_pins [lmap name $names {get_full_name [sta::find_pin $name]}] \
+  insert_buffer -buffer_cell $buffer -load_pins [lmap name $names {get_full_name [sta::find_pin $name]}] \
     -location [list [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}]] -buffer_name $buffer_name
 }
 
@@ -535,14 +533,41 @@ puts [format "eco: %d buffers bring axil_clk registers to %.3f ns on average" $s
 # Hang each macro on the tree
 #
 # Each macro gets a buffer beside its clock pins, fed from the nearest tree net whose driver switches about
-# macro_lead before the registers, with 0.15 ns allowed for the buffer and its input wire. Only buffers that the clock
-# reaches through buffers alone are taps, so that no macro hangs behind a clock gate.
+# macro_lead before the registers, with 0.15 ns allowed for the buffer and its input wire. The registers' arrival is
+# their mean late arrival, as the clock-tree check measures the leads. Only buffers that the clock reaches through
+# buffers alone are taps, so that no macro hangs behind a clock gate. A tap net that already has 8 loads is passed
+# over, since a split would add a level behind it. So is a tap whose wire to the macro's buffer would have to run round
+# a macro: the router takes such a wire round the macro's end on Metal2 and Metal3, several times the estimated length,
+# and the branch behind the tap then arrives late on extraction (specification, section Clock power).
+set register_arrival [register_clock_mean [clock_sink_arrivals] core_clk slow]
+puts [format "eco: core_clk registers at %.3f ns on average, late arrival" $register_arrival]
+set macro_boxes [lmap macro $macros {set box [$macro getBBox]; list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+proc segment_crosses {x1 y1 x2 y2 box} {
+  lassign $box left bottom right top
+  return [expr {min($x1, $x2) < $right && max($x1, $x2) > $left && min($y1, $y2) < $top && max($y1, $y2) > $bottom}]
+}
+proc crosses_macro {x1 y1 x2 y2} {
+  foreach corner [list [list $x2 $y1] [list $x1 $y2]] {
+    lassign $corner cx cy
+    set blocked 0
+    foreach box $::macro_boxes {
+      if {[segment_crosses $x1 $y1 $cx $cy $box] || [segment_crosses $cx $cy $x2 $y2 $box]} {
+        set blocked 1
+        break
+      }
+    }
+    if {!$blocked} {
+      return 0
+    }
+  }
+  return 1
+}
 set tree_pins {}
 set pending [list [[$block findBTerm core_clk] getNet]]
 while {[llength $pending]} {
   set net [lindex $pending end]
   set pending [lrange $pending 0 end-1]
-  foreach pin [$net getITerms] {
+  foreach pin [iterms_by_name $net] {
     set inst [$pin getInst]
     if {![$pin isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
       continue
@@ -561,10 +586,14 @@ proc nearest_tap {x y target} {
     set best ""
     foreach entry $tree_pins {
       lassign $entry output arrival
-      if {$arrival > $target || $arrival < $target - $window} {
+      if {abs($arrival - $target) > $window / 2} {
         continue
       }
+      set loads [llength [lmap term [[$output getNet] getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]]
       lassign [[$output getInst] getLocation] tap_x tap_y
+      if {$loads >= 8 || [crosses_macro $tap_x $tap_y $x $y]} {
+        continue
+      }
       set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
       if {$best eq "" || $distance < [lindex $best 2]} {
         set best [list $output $arrival $distance]
@@ -611,28 +640,16 @@ set cells [record_changes clock_tree $cells]
 
 # Read the constraints again, so that port budgets count from the new tree's mean arrival
 read_constraints
+set_clock_wire_rc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 lassign [clock_network] tree dummies gates
 count_masters "new tree" $tree
 report_tree "new tree, placement estimate"
 
-# Report the macro leads
+# Report the macro leads at the slow corner, measured as the clock-tree check measures them
 proc macro_leads {} {
-  set register_arrival [mean_clock_arrival core_clk slow]
-  set leads {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {![string match macro_clk_* [$net getName]]} {
-      continue
-    }
-    foreach pin [$net getITerms] {
-      if {[$pin isInputSignal]} {
-        set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
-        lappend leads [list $name [expr {$register_arrival - [get_property [sta::find_pin $name] arrival_max_rise]}]]
-      }
-    }
-  }
-  return $leads
+  return [macro_clock_leads [clock_sink_arrivals] slow]
 }
 foreach entry [macro_leads] {
   puts [format "eco: %s leads the registers by %.3f ns" {*}$entry]
@@ -640,9 +657,78 @@ foreach entry [macro_leads] {
 
 # Hold each macro's lead inside 0.40 to 0.80 ns
 #
-# A macro that leads by more gets a buffer in front of its own clock buffer. One that leads by less has its clock
-# buffer moved one level up the tree.
+# A macro that leads by more gets a buffer in front of its own clock buffer, beside it, so that the tap's wire keeps
+# its shape. One that leads by less has its clock buffer moved to the nearest tap that gives it a lead of macro_lead
+# on the present parasitics, with the rules of the first taps. The antenna diodes that protect the buffer's input move
+# with it, since on the old tap net they would keep its wire running to the buffer's old place.
 set ::macro_delays 0
+proc tree_taps {} {
+  set taps {}
+  set pending [list [[[ord::get_db_block] findBTerm core_clk] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach pin [iterms_by_name $net] {
+      set inst [$pin getInst]
+      if {![$pin isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]] ||
+        [string match macro_clk* [$inst getName]]} {
+        continue
+      }
+      set output [$inst findITerm X]
+      if {[$output getNet] eq "NULL"} {
+        continue
+      }
+      lappend taps [list $output [get_property [sta::find_pin [$inst getName]/X] arrival_max_rise]]
+      lappend pending [$output getNet]
+    }
+  }
+  return $taps
+}
+proc move_macro_buffer {buffer register_arrival} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $buffer]
+  set input [$inst findITerm A]
+  set old_net [$input getNet]
+  set own [expr {[get_property [sta::find_pin $buffer/X] arrival_max_rise] - \
+    [get_property [sta::find_pin $buffer/A] arrival_max_rise]}]
+  set sink_delay 0
+  foreach term [[[$inst findITerm X] getNet] getITerms] {
+    if {[$term isInputSignal]} {
+      set name "[[$term getInst] getName]/[[$term getMTerm] getName]"
+      set sink_delay [expr {max($sink_delay, [get_property [sta::find_pin $name] arrival_max_rise] - \
+        [get_property [sta::find_pin $buffer/X] arrival_max_rise])}]
+    }
+  }
+  set ::tree_pins [tree_taps]
+  lassign [$inst getLocation] x y
+  set target [expr {$register_arrival - $::macro_lead - $own - $sink_delay}]
+  if {[catch {nearest_tap $x $y $target} found]} {
+    puts "eco: $buffer stays, since $found"
+    return 0
+  }
+  lassign $found tap arrival
+  if {[$tap getNet] eq $old_net} {
+    return 0
+  }
+  $input disconnect
+  $input connect [$tap getNet]
+  set diodes 0
+  foreach term [iterms_by_name $old_net] {
+    set diode [$term getInst]
+    if {![string match sg13g2_antenna* [[$diode getMaster] getName]]} {
+      continue
+    }
+    lassign [$diode getLocation] diode_x diode_y
+    if {abs($diode_x - $x) + abs($diode_y - $y) <= 30 * [[ord::get_db_tech] getDbUnitsPerMicron]} {
+      $term disconnect
+      $term connect [$tap getNet]
+      incr diodes
+    }
+  }
+  puts [format "eco: %s moved to the tap %s at %.3f ns, with %d antenna diodes" $buffer \
+    [[$tap getInst] getName] $arrival $diodes]
+  return 1
+}
 proc hold_macro_leads {label} {
   set early {}
   set late {}
@@ -668,43 +754,121 @@ proc hold_macro_leads {label} {
     incr ::macro_delays
   }
   set moved 0
+  set register_arrival [register_clock_mean [clock_sink_arrivals] core_clk slow]
   foreach buffer $late {
-    incr moved [retap [[[ord::get_db_block] findInst $buffer] findITerm A]]
+    incr moved [move_macro_buffer $buffer $register_arrival]
   }
-  puts "eco: $label: [llength $early] macro branches delayed, $moved moved up"
+  puts "eco: $label: [llength $early] macro branches delayed, $moved moved to earlier taps"
 }
 
 # Count what the repair rounds are for, beyond the electrical misses
 #
-# The rounds go on until setup and hold keep the margins that release 1.1 had and every macro lead lies inside 0.40
-# to 0.80 ns. The skew is reported, not repaired here: balancing the branches again on extraction was tried, and each
-# buffer step (0.15 to 0.3 ns at the slow corner) overshot the window, so the skew grew from round to round.
+# The rounds go on until setup and hold keep the margins of the repair below, every macro lead lies inside 0.40 to
+# 0.80 ns and the core_clk register skew is at most 0.45 ns, the leads and the skew measured as the clock-tree check
+# measures them.
 proc tree_misses {label} {
   set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
   set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
-  set times {}
-  foreach pin [all_registers -clock core_clk -clock_pins] {
-    set cell [[[$pin instance] cell] name]
-    if {![string match sg13g2_*lgcp* $cell] && ![string match RM_IHPSG13_* $cell]} {
-      lappend times [get_property $pin arrival_max_rise]
-    }
-  }
+  set sinks [clock_sink_arrivals]
+  set times [dict get $sinks registers core_clk,slow]
   set skew [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
-  set leads [lmap entry [macro_leads] {lindex $entry 1}]
+  set leads [lmap entry [macro_clock_leads $sinks slow] {lindex $entry 1}]
   set slow [slow_hold]
-  set misses [expr {($setup < 0.20) + ($hold < 0.05) + ($slow < 0.14) + \
-    ([tcl::mathfunc::min {*}$leads] < 0.40) + ([tcl::mathfunc::max {*}$leads] > 0.80)}]
+  set misses [expr {($setup < 0.42) + ($hold < 0.060) + ($slow < 0.16) + \
+    ([tcl::mathfunc::min {*}$leads] < 0.40) + ([tcl::mathfunc::max {*}$leads] > 0.80) + ($skew > 0.45)}]
   puts [format "eco: %s: setup %.3f ns, hold %.3f ns (slow %.3f ns), core_clk skew %.3f ns, macro leads %.3f to %.3f\
     ns, %d misses" $label $setup $hold $slow $skew [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] \
     $misses]
   return $misses
 }
+# Balance the tree on extraction
+#
+# The placement estimate misses two things that extraction shows (specification, section Clock power): a tree net
+# whose Steiner tree crosses a macro is routed round the macro's end, several times as long, and nets routed on
+# Metal2 and Metal3 carry more capacitance per um than the trunks on Metal4 and Metal5. Both act on the tree buffers'
+# delays, not on the wire delays. Each round on extraction therefore first gives every tree buffer whose delay on
+# extraction exceeds its estimate by more than 0.05 ns the next drive strength (buf_4 to buf_8 to buf_16), so that
+# the branches behind those nets come earlier. It then delays the earliest branches: each branch, or else each sink
+# net, whose registers arrive within 0.10 ns of the earliest register and whose latest register arrives at least
+# 0.15 ns (a buf_4 stage with its wire, at the slow corner) before the latest register gets a buf_4 in front of it.
+# A delay therefore never makes a new latest register, so that the skew cannot grow from round to round. The stronger
+# buffers come first, while the skew exceeds 0.40 ns, and the delays only where the skew still exceeds 0.45 ns after
+# them: each buffer before a gate switches at the full clock rate, and each delayed branch needs hold buffers on the
+# paths into it (a tried variant that delayed 7 branches and 20 sink nets in one round, with a hold margin of 0.065 ns,
+# needed 250 hold buffers in that round, against 173 in all in release 1.2).
+proc register_skew {} {
+  set times [dict get [clock_sink_arrivals] registers core_clk,slow]
+  return [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+}
+proc buffer_delays {} {
+  set delays [dict create]
+  foreach inst [lindex [clock_network] 0] {
+    set name [$inst getName]
+    dict set delays $name [expr {[get_property [sta::find_pin $name/X] arrival_max_rise] - \
+      [get_property [sta::find_pin $name/A] arrival_max_rise]}]
+  }
+  return $delays
+}
+set ::upsized 0
+proc upsize_slow_buffers {label estimate} {
+  set block [ord::get_db_block]
+  set stronger {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+  set count 0
+  dict for {name delay} [buffer_delays] {
+    if {![dict exists $estimate $name] || $delay - [dict get $estimate $name] <= 0.05} {
+      continue
+    }
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $stronger $master]} {
+      continue
+    }
+    puts [format "eco: %s: %s takes %.3f ns on extraction against %.3f ns estimated, %s to %s" $label $name $delay \
+      [dict get $estimate $name] $master [dict get $stronger $master]]
+    $inst swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
+    incr count
+    incr ::upsized
+  }
+  puts "eco: $label: $count slow tree buffers given the next drive strength"
+}
+proc balance_on_extraction {label} {
+  sta::worst_slack_cmd max
+  set times [dict get [clock_sink_arrivals] registers core_clk,slow]
+  set earliest [tcl::mathfunc::min {*}$times]
+  set latest [tcl::mathfunc::max {*}$times]
+  set branches 0
+  set nets 0
+  foreach head [branch_heads] {
+    lassign $head inst input output
+    set sinks [sink_nets [[$inst findITerm $output] getNet]]
+    set arrivals [concat {*}[lmap group [dict values $sinks] {lmap sink $group {lindex $sink 1}}]]
+    if {![llength $arrivals]} {
+      continue
+    }
+    if {[tcl::mathfunc::min {*}$arrivals] < $earliest + 0.10 && [tcl::mathfunc::max {*}$arrivals] + 0.15 <= $latest} {
+      delay_branches [list "[$inst getName]/$input"]
+      incr branches
+      continue
+    }
+    dict for {net group} $sinks {
+      set arrivals [lmap sink $group {lindex $sink 1}]
+      if {[tcl::mathfunc::min {*}$arrivals] < $earliest + 0.10 && [tcl::mathfunc::max {*}$arrivals] + 0.15 <= $latest} {
+        delay_pins [lmap sink $group {lindex $sink 0}] clkbuf_level_$::leveled
+        incr ::leveled
+        incr nets
+      }
+    }
+  }
+  puts [format "eco: %s: registers at %.3f to %.3f ns, %d early branches and %d early sink nets delayed" $label \
+    $earliest $latest $branches $nets]
+}
+
 # Delay the endpoints whose hold is short at the slow corner alone
 #
-# The repair holds one margin at both corners, which the fast corner binds. Release 1.1 kept 0.138 ns of hold at the
-# slow corner, where the new tree's late branches leave less on some port and scan paths. Each endpoint under the
-# given slack at the slow corner, with at least 0.3 ns of setup slack, gets a drive-2 buffer in front of its pin, which
-# adds about 0.1 ns there.
+# The repair holds one margin at both corners, which the fast corner binds. The slow corner needs its own, where the
+# late branches leave less hold on some port and scan paths. Each endpoint under the
+# given slack at the slow corner, with at least 0.52 ns of setup slack, gets a drive-2 buffer in front of its pin,
+# which adds about 0.1 ns there and leaves the setup repair's 0.42 ns.
 # Output ports are left to the repair.
 set ::mended 0
 proc slow_hold_ends {margin} {
@@ -717,7 +881,7 @@ proc mend_slow_hold {margin} {
   set skipped 0
   foreach name $names {
     set pin [sta::find_pin $name]
-    if {$pin eq "" || [sta::sta_to_db_pin $pin] eq "NULL" || [get_property $pin slack_max] < 0.3} {
+    if {$pin eq "" || [sta::sta_to_db_pin $pin] eq "NULL" || [get_property $pin slack_max] < 0.52} {
       incr skipped
       continue
     }
@@ -743,8 +907,15 @@ if {[info exists ::env(CLOCK_STOP)] && $::env(CLOCK_STOP) eq "tree"} {
 #
 # The first round estimates every net from its placement, because the new tree reuses names of released nets, whose
 # extracted parasitics would then be read onto other nets. It repairs no hold, since the estimate shows hold misses
-# that extraction does not, and each would cost a buffer. Hold keeps a margin of 0.06 ns, so that the fast corner
-# keeps the released 0.045 ns after extraction.
+# that extraction does not, and each would cost a buffer.
+#
+# After each extraction the constraints are read again, so that the port budgets count from the registers' mean
+# arrival on extraction, as sign-off's do; on the estimate they came 0.07 to 0.14 ns later, and every port path
+# read that much worse than at sign-off. The later rounds then hold the margins of release 1.2's rebuilt tree at
+# sign-off: setup repair up to 0.42 ns (release 1.2: +0.413 ns), hold repair up to 0.060 ns (+0.060 ns at the fast
+# corner), and a drive-2 buffer at each endpoint under 0.16 ns of hold at the slow corner (+0.151 ns). The hold margin
+# stays release 1.2's, since many scan and port paths stand at 0.060 to 0.062 ns from the earlier repairs, and a
+# margin of 0.062 ns took 245 hold buffers in one round.
 set stage ""
 set max_rounds 4
 set before $places
@@ -756,13 +927,23 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     set before [pin_places]
     global_route -start_incremental
     estimate_parasitics -placement
+    set estimate [buffer_delays]
     read_spef -corner slow $build_dir/${stage}_slow.spef
     read_spef -corner fast $build_dir/${stage}_fast.spef
 
-    # Hold the macro leads on the extracted parasitics
+    # Balance the tree and hold the macro leads on the extracted parasitics
     #
-    # The parasitics are read again afterwards, because a clock buffer moved up the tree leaves the estimator in a
+    # The parasitics are read again afterwards, because a clock buffer moved on the tree leaves the estimator in a
     # state that stops the next repair (EST-0104).
+    if {[register_skew] > 0.40} {
+      upsize_slow_buffers "round $round" $estimate
+      estimate_parasitics -placement
+      read_spef -corner slow $build_dir/${stage}_slow.spef
+      read_spef -corner fast $build_dir/${stage}_fast.spef
+      if {[register_skew] > 0.45} {
+        balance_on_extraction "round $round"
+      }
+    }
     hold_macro_leads "round $round"
     legalize $cells
     set cells [record_changes clock_tree $cells]
@@ -778,12 +959,12 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   repair_design -slew_margin 30 -cap_margin 30
   legalize $cells
   set cells [record_changes electrical $cells]
-  repair_timing -setup -setup_margin 0.2 -repair_tns 100
+  repair_timing -setup -setup_margin [expr {$round > 1 ? 0.42 : 0.2}] -repair_tns 100
   legalize $cells
   set cells [record_changes setup $cells]
   if {$round > 1} {
-    repair_timing -hold -hold_margin 0.06
-    mend_slow_hold 0.15
+    repair_timing -hold -hold_margin 0.060
+    mend_slow_hold 0.16
     legalize $cells
     set cells [record_changes hold $cells]
   }
@@ -794,11 +975,20 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   set stage 2_repair_$round
   write_db $build_dir/$stage.odb
   read_extracted $stage
+  read_constraints
+  set_clock_wire_rc
+  set_propagated_clock [all_clocks]
 }
 if {$round > $max_rounds} {
   report_misses "after $max_rounds rounds"
   tree_misses "after $max_rounds rounds"
 }
+
+# Report the register skew on the placement estimate and on extraction of the last round's database
+estimate_parasitics -placement
+report_tree "new tree, last placement estimate"
+read_spef -corner slow $build_dir/${stage}_slow.spef
+read_spef -corner fast $build_dir/${stage}_fast.spef
 report_tree "new tree, extracted"
 foreach entry [macro_leads] {
   puts [format "eco: %s leads the registers by %.3f ns" {*}$entry]

@@ -145,3 +145,36 @@ Reproducibility
 - **Twice from one database.** The release 1.2 stage ran again from run r18's own area-recovered database file. Its tree database and its first three repair rounds write DEFs byte for byte equal to r18's. Round 4 and the final database list the same DEF lines, sorted, but the router lists the segments of two nets in another order (18 lines), and extraction adds in that order: the figures then differ by about 0.05 ps, as between the two clean runs of commit ac470ec.
 - **From another database with the same DEF.** The working checkout's area-recovered database writes the same DEF as r18's, with the same route guides and the same pin access points. It gives the same tree database, but round 1 already routes a few nets differently (120 DEF lines), and the final DEFs differ in 1,129 sorted lines. The two databases store 3 antenna diodes and 3 filler cells under swapped object ids (for example ``ANTENNA_127`` at id 29466 in one and 30039 in the other). The stage removes the fillers first and adds about 1,300 cells, which take the freed ids in another order, and the router visits cells in id order.
 - **What the stage now fixes.** Every loop that makes a choice in ``eco/clock.tcl`` takes its nets, cells and pins in name order, and every OpenROAD step runs at the fixed thread count. Reading the database back from its DEF, which would number the objects in name order, was tried and dropped: the DEF drops the design hierarchy, and the ECO's repair procedures then found no net by its hierarchical name (``STA-0143``, then ``RSZ-3001``). The router's dependence on object ids is OpenROAD's and stays: the README rounds the figures that it moves.
+
+Attempts at the fix
+-------------------
+
+Each attempt ran ``eco/clock.tcl`` from a copy of the scripts in a scratch folder, at 8 threads, on the working checkout's area-recovered database, and was judged on the stage's own lines, ``make clock_paths``'s tables and ``scripts/tree_power.tcl`` (clock power on the estimate at the workload's activity, slow corner; release 1.2's final database reads 3.64 mW there).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - What changed
+     - Skew, estimate / extraction (ns)
+     - What it showed
+   * - 1
+     - One lead procedure with the check; taps within 0.10 ns of a 0.6 ns lead, under 8 loads and reachable without crossing a macro; clock wire at 0.189 fF/um; every loop in name order
+     - 0.319 / 0.511 after round 1
+     - Leads 0.481 to 0.670 ns on extraction. The latest branch now sat behind a detour buffer whose 743 um input wire ran round a macro (0.095 ns of wire delay, 0.006 estimated). Round 2 stopped: the lead procedure read arrivals before the timing was brought up to date, which it now does first.
+   * - 1b
+     - Attempt 1's tree balanced again on global-route parasitics, each layer at the extracted capacitance
+     - 0.626 on the global route before, 0.434 after
+     - The global route read the tree 0.16 ns later than extraction on the mean and needed 78 more buffers; its per-net error is larger than the placement estimate's (section above). Dropped.
+   * - 2
+     - On each round's extraction, slow tree buffers given the next drive strength and the earliest branches and sink nets delayed, in every round
+     - 0.511, 0.362, 0.273, 0.220 on extraction after rounds 1 to 4
+     - 1,220 tree cells, 183 more than release 1.2, and 4.16 mW on the power estimate: the delays in front of the gates switch at the full clock rate. 249 hold buffers.
+   * - 3
+     - Attempt 2, but balancing only while the skew exceeds 0.40 ns
+     - 0.511, then 0.352 from round 2 on
+     - Leads 0.526 to 0.714 ns, 185 hold buffers, setup 0.295 ns and fast hold 0.060 ns on the stage's lines, 3.65 mW on the power estimate. The stage's setup figure counted the port budgets from the estimate's mean, 0.1 ns later than extraction's.
+   * - 4
+     - Attempt 3, with a ``buf_2`` for every delay in front of one pin; port budgets read again after each extraction; repair margins of 0.42 ns for setup and 0.065 ns for hold after round 1
+     - 0.360 / 0.468 after round 1, 0.316 from round 2 on
+     - The tree took 3.49 mW on the power estimate before the repair, 0.11 mW under attempt 3's, and 3.58 mW at the end. Setup 0.570 ns and fast hold 0.065 ns on the stage's lines, leads 0.476 to 0.615 ns. But round 2 delayed 7 branches and 20 sink nets and then needed 250 hold buffers, and the stage 255 in all (release 1.2: 173), so the database would hold 524 against 442.
