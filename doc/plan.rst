@@ -433,4 +433,6 @@ A global route was tried as the estimate instead. On the clock nets over 20 fF i
      - ``sg13g2_buf_2``
      - 0.0077 pJ a transition against 0.0141 for a ``buf_4``; the kit update bans ``buf_1``
 
-The stage takes its nets, cells and pins in name order in every loop that chooses, so that its choices follow the database's content. The router's do not: two area-recovered databases with equal DEFs, guides and pin access, whose cells stand under a few different object ids, give routes that differ on some nets and figures that differ by up to 1 ps (r19). The README rounds its figures to that.
+The stage takes its nets, cells and pins in name order in every loop that chooses, so that its choices follow the database's content. The router's do not: two area-recovered databases with equal DEFs, guides and pin access, whose cells stand under a few different object ids, give routes that differ on some nets and figures that differ by a few ps (r19, r20). The README gives its rebuilt-tree figures with that spread.
+
+With these settings the rebuilt tree of release 1.2.1 (run record r20) has a register skew of 0.38 ns at sign-off, and the stage's last estimate (0.360 ns) and its extraction (0.401 ns) agree within 0.05 ns. Every macro lead lies within 0.465 to 0.603 ns, and the clock network takes 4.45 mW at the workload, under the expected 4.6 mW. Reading the port budgets as sign-off does made the hold repair take 248 counted hold buffers where release 1.2's took 173, and one input-port path ends 2 ps under release 1.2's fast-corner hold: both are listed as open in the README.

@@ -43,7 +43,7 @@ Each run starts from reset, checks every image pixel, row flag, gate strobe and 
    * - ``test=map``
      - Early and missing TLAST, TUSER inside a row, rows without TUSER and a core reset in the middle of a map row (DR14).
 
-All twelve runs take about 10 seconds together in Verilator in the bench run of ``signoff run --only bench``. Sign-off's gate-level simulation runs all twelve on the synthesized and on the final netlist of each of the four databases, from three random register starts and from all ones, and they passed in the release run (run record r18), ``test=config`` with its configuration-copy checks among them.
+All twelve runs take about 10 seconds together in Verilator in the bench run of ``signoff run --only bench``. Sign-off's gate-level simulation runs all twelve on the synthesized and on the final netlist of each of the four databases, from three random register starts and from all ones, and they passed in the release run (run record r20), ``test=config`` with its configuration-copy checks among them.
 
 Coverage and mutants
 --------------------

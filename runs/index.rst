@@ -246,3 +246,23 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 0
      - 558,676 frozen, 576,872 ECO, 543,903 area, 514,085 tree
      - 37,187 frozen, 38,320 ECO, 33,778 area, 33,687 tree
+   * - :doc:`r19_clock_cause` (rebuilt tree: cause of the skew and the lead miss, attempts 1 to 6)
+     - ac470ec stage and later, working checkout, on its area-recovered database
+     - clock-tree ECO to its last extraction, no sign-off
+     - +0.295 to +0.576 on the stage's own lines
+     - 0
+     - +0.050 to +0.065 on the stage's own lines (fast)
+     - 0
+     -
+     -
+     -
+   * - :doc:`r20_release` (release 1.2.1, four databases)
+     - 67cfb7a, clean clone
+     - whole sign-off of the four databases, make status 0
+     - +0.041 frozen, +0.160 ECO, +0.164 area, +0.578 tree
+     - 0
+     - +0.038 frozen, +0.044 ECO, +0.045 area, +0.058 tree
+     - 0
+     - 0
+     - 558,676 frozen, 576,872 ECO, 543,903 area, 513,956 tree
+     - 37,187 frozen, 38,320 ECO, 33,778 area, 33,706 tree

@@ -178,3 +178,20 @@ Each attempt ran ``eco/clock.tcl`` from a copy of the scripts in a scratch folde
      - Attempt 3, with a ``buf_2`` for every delay in front of one pin; port budgets read again after each extraction; repair margins of 0.42 ns for setup and 0.065 ns for hold after round 1
      - 0.360 / 0.468 after round 1, 0.316 from round 2 on
      - The tree took 3.49 mW on the power estimate before the repair, 0.11 mW under attempt 3's, and 3.58 mW at the end. Setup 0.570 ns and fast hold 0.065 ns on the stage's lines, leads 0.476 to 0.615 ns. But round 2 delayed 7 branches and 20 sink nets and then needed 250 hold buffers, and the stage 255 in all (release 1.2: 173), so the database would hold 524 against 442.
+   * - 5
+     - Attempt 4 with a hold margin of 0.062 ns, and delays only where the skew still exceeds 0.45 ns after the stronger buffers (4 buffers over rounds 2 and 3, no delays)
+     - 0.360 / 0.468 after round 1, 0.436 at the end
+     - Setup 0.576 ns, fast hold 0.062 ns and slow hold 0.165 ns on the stage's lines, leads 0.465 to 0.603 ns. The last estimate and extraction agree on the skew within 0.08 ns. Still 262 hold buffers, 245 of them in round 2 with no delay made: the hold need follows the new tree, not the delays.
+   * - 6
+     - Attempt 5 with release 1.2's hold margin of 0.060 ns (commit 67cfb7a, the release's stage)
+     - 0.360 / 0.468 after round 1, 0.402 at the end
+     - Setup 0.582 ns, fast hold 0.060 ns, slow hold 0.163 ns, leads 0.465 to 0.602 ns on the stage's lines; 3.49 mW on the power estimate; 251 hold buffers, 238 of them in round 2. This database was also signed off in the working checkout (below).
+
+Attempt 6 signed off
+--------------------
+
+Attempt 6's database was put in the working checkout's ``build/clock`` with the stage's stamp, and ``make signoff_clock`` and ``make checks_clock`` ran on it (views, then the whole sign-off of the clock configuration with the lock beside the checkout; the working ``runs/signoff.csv`` that this wrote was not kept). ``SIGNOFF PASS fpr_engine_clock: 30 passed``. Sign-off's figures: clock-network power 4.448 mW and 15.167 mW in all; setup +0.579 ns at slow; hold +0.163, +0.103 and +0.060 ns at slow, typical and fast; register skew 0.383 ns, insertion delay 2.271 ns, clock slew 126 ps, port skew 0.194 ns. The project's checks all passed, the clock-tree check with the 12 macro clock pins leading by 0.465 to 0.602 ns at slow, and ``hold_area`` counted 516 hold buffers (0.91% of the cell area) against release 1.2's 442: the one target that this attempt misses.
+
+The hold buffers follow the tree. On attempt 5's first extraction, before any balancing on extraction, 190 endpoints lay under 0.065 ns of hold at the fast corner with the port budgets read on extraction, and 184 with them read on the estimate. On attempt 3's tree (``buf_4`` delays) the same counts were 195 and 171. So reading the budgets as sign-off does costs hold buffers on the old tree, and the ``buf_2`` tree costs them under either reading. Margins of 0.062 and 0.065 ns, and delays on extraction, each needed more (attempts 4 and 5).
+
+The ``axil_clk`` registers arrive 0.123 ns after the ``core_clk`` registers on average at the slow corner, about as in the frozen database (0.101 ns after; release 1.2's rebuilt tree: 0.030 ns before). The stage delays the ``axil_clk`` tree on the estimate until the two means agree, and the estimate now reads ``core_clk``'s mean 0.14 ns later than extraction does, while the small ``axil_clk`` tree reads about right. The paths between the two clocks are timed by sign-off as single-cycle paths and pass; the offset is listed as open, not mended.
