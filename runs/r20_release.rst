@@ -123,6 +123,11 @@ Repeating the stage
 - **Twice from one database.** The same commit's clock-tree ECO ran a second time, in a scratch folder at 8 threads, from this run's own area-recovered database file, while this run's stage ran. Its tree database, its first three round databases and its final database write DEFs byte for byte equal to this run's (round 4's was not compared).
 - **From another database with the same DEF.** It ran once more from the working checkout's area-recovered database, whose DEF equals this run's but whose database file does not (run record r19, attempt 6). Its tree database writes the same DEF as this run's; round 1's routes differ (415 sorted DEF lines), and the final DEFs differ in 2,824 sorted lines. Its sign-off figures (r19) lie within 0.4 ps of this run's for setup, 2.3 ps for fast-corner hold (+0.060 against +0.058 ns), 1.2 ps for skew and 0.002 mW for power. The README gives the rebuilt-tree figures with that spread.
 
+The fast-corner hold miss
+-------------------------
+
+After the run, the one path under release 1.2's +0.060 ns was timed on this run's final database and extraction in two ways. With the fast corner alone and the constraints read after the parasitics, as sign-off and the project's worst-path report time it, the input budget of ``s_map_tdata[25]`` counts from a clock arrival of 0.8222 ns and the hold slack is +0.0581 ns, with the functional and with the flow constraints alike. With both corners loaded, as the stage times it, the budget counts from 0.8251 ns and the slack is +0.0610 ns. So the stage reads input-port hold 2.9 ps better than sign-off, and its repair to 0.060 ns left this path 2 ps short. Repairing the port paths in a session with the fast corner alone, or with 3 ps more margin, would close it; the release was not run again.
+
 Not checked
 -----------
 

@@ -104,7 +104,7 @@ Closed:
 
 Open:
 
-- Hold slack at the fast corner on the rebuilt-tree database is +0.058 ns against release 1.2's +0.060 ns, on one input-port path (`s_map_tdata[25]` to `u_map_cache/store_data[25]`, logic depth 3); the next endpoint has +0.061 ns. The stage repairs hold to 0.060 ns with the port budgets read again on its own extraction, and its last line read +0.061 ns; the project's worst-path report and sign-off, each reading the constraints afresh on the final database, read +0.058 ns on that path. Why the port budgets come out 3 ps apart was not looked into. A rebuild from the working checkout's database gave +0.060 ns (run record r19). The release was not run again.
+- Hold slack at the fast corner on the rebuilt-tree database is +0.058 ns against release 1.2's +0.060 ns, on one input-port path (`s_map_tdata[25]` to `u_map_cache/store_data[25]`, logic depth 3); the next endpoint has +0.061 ns. The stage repairs hold to 0.060 ns with the port budgets read again on its own extraction, and its last line read +0.061 ns; the project's worst-path report and sign-off, each reading the constraints afresh on the final database, read +0.058 ns on that path. The cause was found after the release run: with both corners loaded, as in the stage, the input budget counts from a reference arrival of 0.8251 ns at the fast corner, and with the fast corner alone, as in sign-off, from 0.8222 ns, so the stage reads input-port hold 2.9 ps better than sign-off (run record r20). A fix would repair port hold in a session with the fast corner alone, or with 3 ps more margin. A rebuild from the working checkout's database gave +0.060 ns (run record r19). The release was not run again.
 - The rebuilt-tree database holds 517 hold buffers (0.91% of the cell area, under the specification's 8%) against release 1.2's 442, a target of release 1.2.1 that is missed. The stage now reads the port budgets on extraction, as sign-off does, and repairs hold to release 1.2's 0.060 ns margin on the new tree; on its first extraction 190 endpoints lay under 0.065 ns at the fast corner. Margins of 0.062 and 0.065 ns and delays of the early branches needed more (run record r19), and no variant that kept the power and skew targets needed fewer.
 - The stage does not give the same routes from two databases whose DEFs are equal. OpenROAD's router visits cells by object id, and two clean rebuilds store a few cells under other ids, so their routes differ on some nets and their figures by a few ps (run record r19). Reading the database back from its DEF would fix the ids but drops the design hierarchy that the ECO's repair relies on. The README gives the rebuilt-tree figures with the spread seen between two such rebuilds. Run twice from one database file, the stage gave byte-identical DEFs (run record r20); release 1.2's stage differed there only in the order in which the router listed a few nets' segments (r19).
 - The placement estimate still differs from extraction net by net (an RMS error of 19% in wire capacitance on the clock nets over 20 fF, and up to 80% short on nets that run round a macro). The stage therefore strengthens slow tree buffers on each extraction, and a global route was no better as the estimate (run record r19).
