@@ -122,6 +122,8 @@ Changed instances
 Own checks on the ECO database
 ------------------------------
 
+The database paths in ``pin_table``'s line are shown relative to the checkout; the check then printed them in full.
+
 ::
 
    banned_cells: PASS, no banned instance
@@ -130,7 +132,7 @@ Own checks on the ECO database
    PASS frozen_macros          8 macros where the frozen database has them
    PASS lanes                  lane centres 310, 297, 442, 601 um from the notch corner, within 635.0 um
    check_floorplan: all items passed
-   pin_table: 59 pins, /work/main/build/eco/final.odb agrees with /work/main/build/flow/final.odb
+   pin_table: 59 pins, build/eco/final.odb agrees with build/flow/final.odb
    clock_tree: 12 macro clock pins lead the core registers by 0.589 to 0.751 ns at the slow corner
    clock_tree: PASS
    scan_flush: PASS

@@ -60,7 +60,7 @@ The changed-instance report against the area-recovered database (``make clock_ch
                 0           0           0           0           0           0           0           0  moved
    changes: 2206 nets routed anew or changed, 399 nets of the start removed
 
-The project's own checks on the rebuilt-tree database:
+The project's own checks on the rebuilt-tree database (the database paths in ``pin_table``'s line shown relative to the checkout; the check then printed them in full):
 
 ::
 
@@ -73,7 +73,7 @@ The project's own checks on the rebuilt-tree database:
    hold_area: PASS
    PASS lanes                  lane centres 311, 298, 443, 600 um from the notch corner, within 635.0 um
    check_floorplan: all items passed
-   pin_table: 59 pins, /var/cache/fpr_engine/release/fpr_engine_12/build/clock/final.odb agrees with /var/cache/fpr_engine/release/fpr_engine_12/build/flow/final.odb
+   pin_table: 59 pins, build/clock/final.odb agrees with build/flow/final.odb
    clock_tree: core_clk slow  2944 registers, insertion delay 2.201 to 2.911 ns, mean 2.413 ns, skew 0.710 ns
    clock_tree: u_line_assembler/u_ram_0.u_macro/A_CLK leads the registers by 0.861 ns, outside 0.35 to 0.85 ns
    clock_tree: u_line_assembler/u_ram_1.u_macro/A_CLK leads the registers by 0.861 ns, outside 0.35 to 0.85 ns
