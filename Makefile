@@ -159,7 +159,8 @@ CLOCK_STAGE = env BUILD_DIR=$(CLOCK_DIR) KIT_DIR=$(KIT_DIR) RELEASE_DIR=$(AREA_D
 clock_rebuild: area_final
 	@mkdir -p $(CLOCK_DIR)
 	@$(CLOCK_STAGE) clock_rebuild $(CLOCK_DIR)/9_repair.odb $(AREA_DIR)/final.stamp $(KIT_DIR)/kit.stamp $(ECO_SCRIPTS) \
-	  eco/clock.tcl scripts/clock_arrivals.tcl -- $(OPENROAD) eco/clock.tcl
+	  eco/clock.tcl eco/clock_spare.tcl eco/corner_hold.tcl scripts/clock_arrivals.tcl -- \
+	  sh -c '$(OPENROAD) eco/clock.tcl && $(OPENROAD) eco/clock_spare.tcl'
 
 clock_final: clock_rebuild
 	@$(CLOCK_STAGE) final $(CLOCK_DIR)/final.gds $(CLOCK_DIR)/clock_rebuild.stamp flow/load.tcl flow/final.tcl \

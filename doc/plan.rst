@@ -383,7 +383,7 @@ The tree builder balances the clock gates' tree against the ungated registers' t
 
 On estimated parasitics these settings give 1,037 tree buffers (831 ``buf_8``, 206 ``buf_4``), a register skew of 0.30 ns (0.47 ns for the released tree) and a mean ``core_clk`` arrival of 2.33 ns at the slow corner. At the workload's activity the clock network takes half of the released tree's power on that estimate (``make tree_power``: 3.58 mW against 7.11 mW at the slow corner). Sign-off's figure is therefore expected at about 4.6 mW, 50% below the area-recovered database, with the total about 4.5 mW lower. Extraction makes the branches whose wire runs round the macros later than their estimate, so the register skew is expected at about 0.6 ns at sign-off, under the released 0.73 ns. The trees hold twice the buffers of the least tree, because the builder branches its trunk in two at each level, but most of those lie behind clock gates, where the clock seldom runs.
 
-Setup and hold are then repaired on extracted parasitics in up to four rounds, as in the kit-update ECO. The first round repairs no hold, because the estimate shows hold misses that extraction does not. Later rounds repair hold with a margin of 0.06 ns, which the fast corner binds, and then give each endpoint with less than 0.15 ns of hold at the slow corner a ``buf_2`` in front of its pin, so that the slow corner keeps release 1.1's 0.138 ns. They also hold each macro lead within 0.40 to 0.80 ns. Only new and resized cells move, the changed nets are routed again, antennas are repaired, the rows are filled and the GDS is written. The frozen flow, the kit-update ECO and the area recovery are not changed.
+Setup and hold are then repaired on extracted parasitics in up to five rounds, as in the kit-update ECO. The first round repairs no hold, because the estimate shows hold misses that extraction does not. The second first removes the released hold buffers that the new tree leaves spare (subsection Hold buffers of the rebuilt tree). Later rounds repair hold with a margin of 0.06 ns, which the fast corner binds, and then give each endpoint with less than 0.16 ns of hold at the slow corner a ``buf_2`` in front of its pin, and each endpoint under sign-off's target at the fast or the typical corner, timed alone, another. They also hold each macro lead within 0.40 to 0.80 ns. Only new and resized cells move, the changed nets are routed again, antennas are repaired, the rows are filled and the GDS is written. The frozen flow, the kit-update ECO and the area recovery are not changed.
 
 Estimate against extraction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -436,3 +436,29 @@ A global route was tried as the estimate instead. On the clock nets over 20 fF i
 The stage takes its nets, cells and pins in name order in every loop that chooses, so that its choices follow the database's content. The router's do not: two area-recovered databases with equal DEFs, guides and pin access, whose cells stand under a few different object ids, give routes that differ on some nets and figures that differ by a few ps (r19, r20). The README gives its rebuilt-tree figures with that spread.
 
 With these settings the rebuilt tree of release 1.2.1 (run record r20) has a register skew of 0.38 ns at sign-off, and the stage's last estimate (0.360 ns) and its extraction (0.401 ns) agree within 0.05 ns. Every macro lead lies within 0.465 to 0.603 ns, and the clock network takes 4.45 mW at the workload, under the expected 4.6 mW. Reading the port budgets as sign-off does made the hold repair take 248 counted hold buffers where release 1.2's took 173, and one input-port path ends 2 ps under release 1.2's fast-corner hold: both are listed as open in the README.
+
+Hold buffers of the rebuilt tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first build of release 1.2.1 (commit 67cfb7a, run record r20) held 521 hold buffers, against release 1.2's 442, and one input-port path ended 2 ps under release 1.2's fast-corner hold. Its stage's databases show two causes (run record r21):
+
+- **Spare hold buffers.** The area-recovered database carries 269 hold buffers that the frozen flow and the kit-update ECO put in for the released tree. The rebuilt tree clocks many of their endpoints earlier against their startpoints, and the repair adds buffers but never removes one. On the last round's extraction, 124 of the 269 had more hold slack than their own delay plus 25 ps at the fast corner and 40 ps at the slow one, while the rounds added 248 buffers for the endpoints that the new tree clocks later (97 of them on input-port paths, 72 on the map stream's data).
+- **Two corners in one session.** The stage times the slow and fast corners in one session, and there the fast corner's input budgets count from a clock arrival 2.9 ps later than with the fast corner alone, as sign-off times it. The repair therefore read input-port hold 2.9 ps better than sign-off did, and the typical corner, whose target is release 1.2's +0.101 ns, was not timed at all.
+
+The fix follows from each cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - From
+   * - One-corner hold check
+     - after each extraction from round 2 on, the fast and the typical corner each timed alone in a session of its own (``eco/corner_hold.tcl``); every endpoint under +0.062 ns at fast or +0.103 ns at typical gets a ``buf_2`` in front of its pin in the next round, and counts as a miss until then
+     - sign-off's way of timing one corner at a time, and release 1.2's +0.060 and +0.101 ns with 2 ps to spare
+   * - Spare hold buffer
+     - a released hold buffer whose hold slack through it, less its own delay, stays at least 0.085 ns at fast and 0.20 ns at slow, read on the last round's extraction after the removals before it, in name order; the buffers that the rounds added are kept
+     - the repair's margin of 0.060 ns with 25 ps for the 2.9 ps above and the merged net's wire, and the slow-corner floor of 0.16 ns with 40 ps
+   * - Where the removal runs
+     - a session of its own after the rounds (``eco/clock_spare.tcl``): remove, route the merged nets, extract, and check as the rounds do, mending what the checks find up to two more times
+     - in the rounds' session the router holds its earlier routes, and it stopped on the merged nets (GRT-0703) or crashed on its next incremental route in three trial runs (r21)

@@ -774,11 +774,12 @@ proc tree_misses {label} {
   set skew [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
   set leads [lmap entry [macro_clock_leads $sinks slow] {lindex $entry 1}]
   set slow [slow_hold]
+  set corner [llength $::corner_ends]
   set misses [expr {($setup < 0.42) + ($hold < 0.060) + ($slow < 0.16) + \
-    ([tcl::mathfunc::min {*}$leads] < 0.40) + ([tcl::mathfunc::max {*}$leads] > 0.80) + ($skew > 0.45)}]
+    ([tcl::mathfunc::min {*}$leads] < 0.40) + ([tcl::mathfunc::max {*}$leads] > 0.80) + ($skew > 0.45) + $corner}]
   puts [format "eco: %s: setup %.3f ns, hold %.3f ns (slow %.3f ns), core_clk skew %.3f ns, macro leads %.3f to %.3f\
-    ns, %d misses" $label $setup $hold $slow $skew [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] \
-    $misses]
+    ns, %d one-corner hold ends, %d misses" $label $setup $hold $slow $skew [tcl::mathfunc::min {*}$leads] \
+    [tcl::mathfunc::max {*}$leads] $corner $misses]
   return $misses
 }
 # Balance the tree on extraction
@@ -898,6 +899,84 @@ proc slow_hold {} {
     {$path_end slack}]
   return [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] * 1e9 : 1e3}]
 }
+# Check hold at the fast and typical corners each alone, as sign-off times them
+#
+# Each runs in a session of its own (eco/corner_hold.tcl) on the database and extraction of a repair round. Its floor
+# is sign-off's target at that corner (+0.060 and +0.101 ns, release 1.2) with 2 ps to spare. The endpoints under it
+# are kept for the next round, which mends them, and count as misses until then.
+set ::corner_ends {}
+proc endpoint_hold {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "" || $pin eq "NULL"} {
+    set pin [get_ports $name]
+  }
+  return [get_property $pin slack_min]
+}
+proc corner_hold {stage} {
+  global build_dir eco_dir
+  set ::corner_ends {}
+  set script [file join $eco_dir corner_hold.tcl]
+  set command {}
+  foreach {corner floor} {fast 0.062 typ 0.103} {
+    lappend command "env CORNER_HOLD_CORNER=$corner CORNER_HOLD_FLOOR=$floor EXTRACT_STAGE=$stage\
+      openroad -no_init -no_splash -exit -threads 4 $script > $build_dir/logs_${stage}_$corner.log 2>&1 & pids+=(\$!)"
+  }
+  exec bash -c "set -e; pids=(); [join $command {; }]; for pid in \${pids\[@\]}; do wait \$pid; done"
+  foreach corner {fast typ} {
+    set log $build_dir/logs_${stage}_$corner.log
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    file delete $log
+    regexp -line {^corner_hold: .*$} $text summary
+    puts "eco: $summary"
+    set channel [open $build_dir/${stage}_${corner}_hold.txt]
+    set lines [split [string trim [read $channel]] \n]
+    close $channel
+    if {![regexp {^end (\d+) \S+$} [lindex $lines end] -> count] || $count != [llength $lines] - 1} {
+      error "eco: $stage: the $corner-corner hold list is cut short"
+    }
+    foreach line [lrange $lines 0 end-1] {
+      lassign $line name slack
+      lappend ::corner_ends [list $corner $name $slack [endpoint_hold $name]]
+    }
+  }
+  return [llength $::corner_ends]
+}
+
+# Mend the endpoints that the one-corner checks found under their floor
+#
+# The checks ran on the last extraction, and this round's hold repair may since have delayed some of their endpoints.
+# So each endpoint's one-corner slack is moved by what its slack in this session has gained since that extraction, and
+# an endpoint still under its floor gets a drive-2 buffer in front of its pin, about 0.04 ns at the fast corner and
+# 0.06 ns at the typical one, where its setup slack allows, as mend_slow_hold does. Output ports are left to the
+# repair.
+proc mend_corner_hold {} {
+  set names {}
+  foreach entry $::corner_ends {
+    lassign $entry corner name slack then
+    set now [endpoint_hold $name]
+    if {$slack + $now - $then < [dict get {fast 0.062 typ 0.103} $corner]} {
+      lappend names $name
+    }
+  }
+  set count 0
+  set skipped 0
+  foreach name [lsort -unique $names] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "" || [sta::sta_to_db_pin $pin] eq "NULL" || [get_property $pin slack_max] < 0.52} {
+      incr skipped
+      continue
+    }
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list $name] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name hold_corner_$::mended
+    incr ::mended
+    incr count
+  }
+  puts "eco: $count endpoints under their one-corner hold floor delayed, $skipped left for their setup or the repair"
+}
+
 write_db $build_dir/1_tree.odb
 if {[info exists ::env(CLOCK_STOP)] && $::env(CLOCK_STOP) eq "tree"} {
   exit
@@ -916,8 +995,12 @@ if {[info exists ::env(CLOCK_STOP)] && $::env(CLOCK_STOP) eq "tree"} {
 # corner), and a drive-2 buffer at each endpoint under 0.16 ns of hold at the slow corner (+0.151 ns). The hold margin
 # stays release 1.2's, since many scan and port paths stand at 0.060 to 0.062 ns from the earlier repairs, and a
 # margin of 0.062 ns took 245 hold buffers in one round.
+#
+# From round 2 on, each extraction is also timed at the fast and the typical corner each alone (corner_hold), and the
+# next round delays every endpoint still under sign-off's target there (mend_corner_hold). The rounds end when
+# nothing is missed, after five at most.
 set stage ""
-set max_rounds 4
+set max_rounds 5
 set before $places
 for {set round 1} {$round <= $max_rounds} {incr round} {
   if {$round > 1} {
@@ -965,6 +1048,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   if {$round > 1} {
     repair_timing -hold -hold_margin 0.060
     mend_slow_hold 0.16
+    mend_corner_hold
     legalize $cells
     set cells [record_changes hold $cells]
   }
@@ -978,6 +1062,9 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   read_constraints
   set_clock_wire_rc
   set_propagated_clock [all_clocks]
+  if {$round > 1} {
+    corner_hold $stage
+  }
 }
 if {$round > $max_rounds} {
   report_misses "after $max_rounds rounds"
@@ -994,15 +1081,12 @@ foreach entry [macro_leads] {
   puts [format "eco: %s leads the registers by %.3f ns" {*}$entry]
 }
 
-# Keep the last extraction for the clock-tree check
-foreach corner {slow fast} {
-  file copy -force $build_dir/${stage}_$corner.spef $build_dir/9_repair_$corner.spef
+# Hand the last round's database, its extraction and the changes so far to the removal of spare hold buffers
+#
+# That step (eco/clock_spare.tcl) runs in a session of its own, since the router of this one holds its routes and
+# would not follow the removals (specification, section Clock power, subsection Hold buffers of the rebuilt tree).
+foreach corner {slow fast typ} {
+  file copy -force $build_dir/${stage}_$corner.spef $build_dir/3_rounds_$corner.spef
 }
-
-# Fill the rows with plain fill cells only
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
-
-write_changes changes_clock.tsv
-save_stage 9_repair.odb
+write_changes changes_clock_rounds.tsv
+save_stage 3_rounds.odb

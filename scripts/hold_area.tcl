@@ -12,10 +12,12 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 puts "hold_area: [$block getName], [llength [$block getInsts]] instances"
 
-# Sum the areas, taking the resizer's hold<N> instances and every delay cell as hold buffers
+# Sum the areas, taking the resizer's hold<N> instances, the clock-tree ECO's mends (hold_slow_<N> and
+# hold_corner_<N>) and every delay cell as hold buffers
 #
 # The resizer names a hold buffer inside a module after that module (u_leakage/hold12), so only the last part of the
-# name is matched.
+# name is matched. A register whose name begins with hold (hold_data) has letters after the underscore and no
+# digits at the end, so it is not taken.
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
@@ -28,7 +30,7 @@ foreach inst [$block getInsts] {
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set cell_area [expr {$cell_area + $area}]
   set delay_cell [string match sg13g2_dlygate* [$master getName]]
-  if {$delay_cell || [regexp {^hold[0-9]+$} [lindex [split [$inst getName] /] end]]} {
+  if {$delay_cell || [regexp {^hold(_(slow|corner)_)?[0-9]+$} [lindex [split [$inst getName] /] end]]} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_count
     if {$delay_cell} {
