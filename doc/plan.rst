@@ -77,7 +77,7 @@ The weights w_1 to w_T are 10-bit signed, in units of 1/1024. T is FILTER_TAPS.
 Reference decision
 ~~~~~~~~~~~~~~~~~~
 
-For an image line that was not closed by a timeout, e_j = o(508 + j) for j = 0 to 3. The line is over threshold when |e_j| > REF_THRESHOLD for any j. The pulse on ``gate_settle_ext`` and the extension of the next image line both need EXT_EN and BASELINE_READY.
+For an image line that was not closed by a timeout, e_j = o(508 + j) for j = 0 to 3. The line is over threshold when ``abs(e_j) > REF_THRESHOLD`` for any j. The pulse on ``gate_settle_ext`` and the extension of the next image line both need EXT_EN and BASELINE_READY.
 
 Weight adaptation
 ~~~~~~~~~~~~~~~~~
