@@ -435,7 +435,7 @@ A global route was tried as the estimate instead. On the clock nets over 20 fF i
 
 The stage takes its nets, cells and pins in name order in every loop that chooses, so that its choices follow the database's content. The router's do not: two area-recovered databases with equal DEFs, guides and pin access, whose cells stand under a few different object ids, give routes that differ on some nets and figures that differ by a few ps (r19, r20). The README gives its rebuilt-tree figures with that spread.
 
-With these settings the rebuilt tree of release 1.2.1 (run record r20) has a register skew of 0.38 ns at sign-off, and the stage's last estimate (0.360 ns) and its extraction (0.401 ns) agree within 0.05 ns. Every macro lead lies within 0.465 to 0.603 ns, and the clock network takes 4.45 mW at the workload, under the expected 4.6 mW. Reading the port budgets as sign-off does made the hold repair take 248 counted hold buffers where release 1.2's took 173, and one input-port path ends 2 ps under release 1.2's fast-corner hold: both are listed as open in the README.
+With these settings the rebuilt tree of release 1.2.1 (run record r22) has a register skew of 0.40 ns at sign-off, and the stage's last estimate (0.360 ns) and its last extraction (0.417 ns) agree within 0.06 ns. Every macro lead lies within 0.465 to 0.602 ns, and the clock network takes 4.45 mW at the workload, under the expected 4.6 mW. Reading the port budgets as sign-off does made the hold repair take 248 hold buffers where release 1.2's took 173; the next subsection gives what that cost and how it was won back.
 
 Hold buffers of the rebuilt tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -462,3 +462,5 @@ The fix follows from each cause:
    * - Where the removal runs
      - a session of its own after the rounds (``eco/clock_spare.tcl``): remove, route the merged nets, extract, and check as the rounds do, mending what the checks find up to two more times
      - in the rounds' session the router holds its earlier routes, and it stopped on the merged nets (GRT-0703) or crashed on its next incremental route in three trial runs (r21)
+
+With both fixes, release 1.2.1 (run record r22) removes 124 of the 269 released hold buffers and adds 263, and holds 408 hold buffers (0.72% of the cell area) against release 1.2's 442. Sign-off gives +0.165, +0.103 and +0.062 ns of hold at slow, typical and fast, against release 1.2's +0.151, +0.101 and +0.060 ns, and +0.575 ns of setup at slow. The stage's one-corner figures on its last extraction (+0.0625 ns fast, +0.1032 ns typical) agree with sign-off's to 0.1 ps.

@@ -256,7 +256,7 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      -
      -
      -
-   * - :doc:`r20_release` (release 1.2.1, four databases)
+   * - :doc:`r20_release` (first build of release 1.2.1, four databases; superseded by r22)
      - 67cfb7a, clean clone
      - whole sign-off of the four databases, make status 0
      - +0.041 frozen, +0.160 ECO, +0.164 area, +0.578 tree
@@ -266,3 +266,23 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 0
      - 558,676 frozen, 576,872 ECO, 543,903 area, 513,956 tree
      - 37,187 frozen, 38,320 ECO, 33,778 area, 33,706 tree
+   * - :doc:`r21_hold_buffers` (rebuilt tree: hold-buffer origins, removal trials, one-corner hold check)
+     - 67cfb7a and d2d8049, scratch folders
+     - clock-tree ECO on the area-recovered database; sign-off's timing checks alone on one database
+     - +0.577 tree (sign-off timing)
+     - 0
+     - +0.062 tree (sign-off timing)
+     -
+     -
+     - 512,895 tree
+     -
+   * - :doc:`r22_release` (release 1.2.1, four databases)
+     - d2d8049, clean clone
+     - whole sign-off of the four databases, make status 0
+     - +0.041 frozen, +0.160 ECO, +0.164 area, +0.575 tree
+     - 0
+     - +0.038 frozen, +0.044 ECO, +0.045 area, +0.062 tree
+     - 0
+     - 0
+     - 558,676 frozen, 576,872 ECO, 543,903 area, 512,936 tree
+     - 37,187 frozen, 38,320 ECO, 33,778 area, 33,594 tree

@@ -1,5 +1,7 @@
-Release 1.2.1: clean rebuild of the four databases and their sign-off
-======================================================================
+Release 1.2.1, first build (superseded by r22): clean rebuild of the four databases and their sign-off
+======================================================================================================
+
+This build missed two of the release's targets (hold buffers and fast-corner hold, below). Run record r22, a clean build of commit d2d8049, superseded it as release 1.2.1.
 
 ``make signoff`` was run once in a fresh clone of commit 67cfb7a, with an empty build folder and the lock folder beside the clone, so that sign-off compared the limits with the lock. The run cleaned the build folder and rebuilt the frozen database from the RTL with the installed kit. It then applied the kit update to a copy of the kit, ran the kit-update ECO on the frozen final database, the area-recovery ECO on the ECO database and the clock-tree ECO on the area-recovered database, and wrote the hand-off views of all four. It ran the project's own checks on all four, the four-state reset check, and the whole sign-off of the four configurations with ``--record``, which wrote the four rows of ``runs/signoff.csv``. The run began at 05:12 and ended at 07:45, 153 minutes on 8 threads a tool (four make jobs side by side after the frozen flow; two scratch runs of the clock-tree ECO and a working-checkout sign-off shared the machine for part of it). Make ended with status 0.
 

@@ -31,19 +31,19 @@ fpr_engine_area,timed_endpoints,15502
 fpr_engine_area,wire_length_um,2.01274e+06
 fpr_engine_clock,bench_row_cycles,524
 fpr_engine_clock,bench_settle_ext_cycles,10
-fpr_engine_clock,cell_area_um2,513956
+fpr_engine_clock,cell_area_um2,512936
 fpr_engine_clock,core_area_um2,2.92185e+06
 fpr_engine_clock,die_area_um2,2.99799e+06
 fpr_engine_clock,excepted_endpoints,1440
 fpr_engine_clock,exceptions,8
-fpr_engine_clock,hold_slack_ns,0.058137
+fpr_engine_clock,hold_slack_ns,0.062466
 fpr_engine_clock,max_delays_ns,66.04
 fpr_engine_clock,period_ns,8.68
-fpr_engine_clock,power_mw,15.1679
-fpr_engine_clock,setup_slack_ns,0.578173
+fpr_engine_clock,power_mw,15.1659
+fpr_engine_clock,setup_slack_ns,0.574625
 fpr_engine_clock,synth_cells,28467
 fpr_engine_clock,timed_endpoints,15502
-fpr_engine_clock,wire_length_um,1.99694e+06
+fpr_engine_clock,wire_length_um,1.99702e+06
 fpr_engine_eco,bench_row_cycles,524
 fpr_engine_eco,bench_settle_ext_cycles,10
 fpr_engine_eco,cell_area_um2,576872
