@@ -97,3 +97,8 @@ With commit d2d8049 the rounds time the fast and typical corners alone after eac
    eco: round 5, before: setup 0.582 ns, hold 0.060 ns (slow 0.163 ns), core_clk skew 0.401 ns, macro leads 0.465 to 0.602 ns, 0 one-corner hold ends, 0 misses
 
 The rounds end after four routes, as in r20. The split step then removes 124 of the 269 released buffers, finds 2 fast-corner endpoints under the floor (worst +0.0577 ns), mends them with 4 buffers and ends with setup 0.575 ns, hold 0.062 ns at both corners (slow 0.165 ns), +0.0621 ns at the fast corner alone, +0.1040 ns at the typical corner alone, register skew 0.405 ns and macro leads 0.465 to 0.603 ns. Its changes hold 260 hold buffers added and 124 removed, 405 in all with the 269 released ones. The release run (run record r22) ran this commit from a clean clone.
+
+Checks of the step
+------------------
+
+The one-corner check was called, in a scratch session, on a stage that has no database: its sessions failed and the call stopped with an error (``child process exited abnormally``), as a stage run would. Its guard against a cut-short endpoint list (the list's last line must give the count) was not seen to fail, since no cut-short list was made.
