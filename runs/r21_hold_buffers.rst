@@ -101,4 +101,4 @@ The rounds end after four routes, as in r20. The split step then removes 124 of 
 Checks of the step
 ------------------
 
-The one-corner check was called, in a scratch session, on a stage that has no database: its sessions failed and the call stopped with an error (``child process exited abnormally``), as a stage run would. Its guard against a cut-short endpoint list (the list's last line must give the count) was not seen to fail, since no cut-short list was made.
+The one-corner check was called, in a scratch session, on a stage that has no database: its sessions failed and the call stopped with an error (``child process exited abnormally``), as a stage run would. Its guard against a cut-short endpoint list (the list's last line must give the count) was tried in another scratch session, in which a stand-in for the two sessions wrote each corner's log and a list of two endpoints without its last line: the call stopped with ``eco: cut: the fast-corner hold list is cut short``.
