@@ -27,7 +27,10 @@ STAGE = flow/run_stage.sh
   area_ties area_final area_views area_changes area_eco area_except \
   clock_rebuild clock_final clock_views clock_changes clock_eco clock_report clock_paths tree_power \
   buffer_origins tie_wire checks_frozen checks_eco checks_area checks_clock signoff_frozen signoff_eco signoff_area \
-  signoff_clock worst_paths worst_paths_eco worst_paths_area worst_paths_clock
+  signoff_clock worst_paths worst_paths_eco worst_paths_area worst_paths_clock \
+  spare_cells spare_final spare_views spare_changes spare_eco checks_spare spare_targets signoff_spare worst_paths_spare \
+  metal_sources metal_synth metal_patch metal_ties metal_route metal_final metal_views metal_changes metal_eco checks_metal \
+  metal_targets signoff_metal worst_paths_metal
 
 synth:
 	@test -n "$(strip $(RTL_FILES))" || { echo "synth: no RTL files"; exit 1; }
@@ -114,7 +117,7 @@ eco_views: eco_final
 	  $(VIEWS_INPUTS) -- env VIEWS_DIR=$(ECO_DIR)/views flow/views.sh
 
 # Write the hand-off views of every database
-views: frozen_views eco_views area_views clock_views
+views: frozen_views eco_views area_views clock_views spare_views metal_views
 
 # Report every instance that the ECO added, removed, resized or moved, with its reason
 eco_changes: eco_final
@@ -177,6 +180,77 @@ clock_changes: clock_final
 	  $(CLOCK_DIR)/changes_clock.tsv
 
 clock_eco: clock_final clock_changes
+
+# Spare-cell base on the released rebuilt-tree database
+SPARE_DIR := $(abspath build/spare)
+SPARE_STAGE = env BUILD_DIR=$(SPARE_DIR) KIT_DIR=$(KIT_DIR) RELEASE_DIR=$(CLOCK_DIR) $(STAGE)
+
+spare_cells: clock_final
+	@mkdir -p $(SPARE_DIR)
+	@$(SPARE_STAGE) spare_cells $(SPARE_DIR)/9_repair.odb $(CLOCK_DIR)/final.stamp $(KIT_DIR)/kit.stamp $(ECO_SCRIPTS) \
+	  eco/spare.tcl eco/spare_mix.tcl eco/spare_groups.py eco/tie_rule.tcl -- $(OPENROAD) eco/spare.tcl
+
+spare_final: spare_cells
+	@$(SPARE_STAGE) final $(SPARE_DIR)/final.gds $(SPARE_DIR)/spare_cells.stamp flow/load.tcl flow/final.tcl \
+	  flow/stream.py -- sh -c '$(OPENROAD) flow/final.tcl && \
+	  klayout -zz -r flow/stream.py -rd in_def=$(SPARE_DIR)/final.def -rd out_gds=$(SPARE_DIR)/final.gds'
+
+spare_views: spare_final
+	@$(SPARE_STAGE) views $(SPARE_DIR)/views/fpr_engine_fast.lib $(SPARE_DIR)/final.stamp $(KIT_DIR)/kit.stamp \
+	  $(VIEWS_INPUTS) -- env VIEWS_DIR=$(SPARE_DIR)/views flow/views.sh
+
+# Report every instance that the spare base added, against the rebuilt-tree database
+spare_changes: spare_final
+	python3 eco/changes.py $(CLOCK_DIR)/final.def $(SPARE_DIR)/final.def $(SPARE_DIR)/reports/changed_instances.tsv \
+	  $(SPARE_DIR)/changes_spare.tsv
+
+spare_eco: spare_final spare_changes
+
+# Metal-only change on the spare base: revision 1.3 of the register file
+METAL_DIR := $(abspath build/metal)
+METAL_STAGE = env BUILD_DIR=$(METAL_DIR) KIT_DIR=$(KIT_DIR) RELEASE_DIR=$(SPARE_DIR) $(STAGE)
+METAL_PATCHES = eco/metal/rtl.patch eco/metal/tb.patch
+METAL_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' | \
+  sed 's|rtl/|build/metal/src/rtl/|g')
+
+metal_sources:
+	@mkdir -p $(METAL_DIR)
+	python3 eco/metal_sources.py build/metal $(METAL_PATCHES)
+
+# Synthesize the patched RTL as the frozen flow does, for the equivalence check and the netlist patch
+metal_synth: metal_sources
+	@$(MAKE) --no-print-directory synth BUILD=build/metal/flow RTL_FILES="$(METAL_RTL)"
+
+metal_patch: spare_final metal_synth
+	@$(METAL_STAGE) metal_patch $(METAL_DIR)/1_patch.odb $(SPARE_DIR)/final.stamp $(METAL_DIR)/flow/synth.stamp \
+	  eco/metal_map.py eco/metal_map_netlist.py eco/metal_map_place.py -- \
+	  openroad -python -no_init -no_splash -exit eco/metal_map.py --base $(SPARE_DIR)/final.odb --out $(METAL_DIR) \
+	  --synth $(METAL_DIR)/flow/synth.v --design $(METAL_DIR)/design.json --no-synth
+
+# Write the ties that the change empties, which the tie check accepts by name, from the netlist patch
+metal_ties: metal_patch
+	@{ echo "# Ties that the metal change leaves with no load, written by eco/metal_map.py (make metal_ties)"; \
+	  cat $(METAL_DIR)/emptied_ties.txt; } > eco/metal/emptied_ties.txt
+	@echo "metal_ties: wrote eco/metal/emptied_ties.txt"
+
+metal_route: metal_patch
+	@$(METAL_STAGE) metal_route $(METAL_DIR)/9_repair.odb $(METAL_DIR)/metal_patch.stamp $(ECO_SCRIPTS) \
+	  eco/metal.tcl -- $(OPENROAD) eco/metal.tcl
+
+metal_final: metal_route
+	@$(METAL_STAGE) final $(METAL_DIR)/final.gds $(METAL_DIR)/metal_route.stamp flow/load.tcl flow/final.tcl \
+	  flow/stream.py -- sh -c '$(OPENROAD) flow/final.tcl && \
+	  klayout -zz -r flow/stream.py -rd in_def=$(METAL_DIR)/final.def -rd out_gds=$(METAL_DIR)/final.gds'
+
+metal_views: metal_final
+	@$(METAL_STAGE) views $(METAL_DIR)/views/fpr_engine_fast.lib $(METAL_DIR)/final.stamp $(KIT_DIR)/kit.stamp \
+	  $(VIEWS_INPUTS) -- env VIEWS_DIR=$(METAL_DIR)/views flow/views.sh
+
+# Report every instance that the metal change touched, against the spare base
+metal_changes: metal_final
+	python3 eco/changes.py $(SPARE_DIR)/final.def $(METAL_DIR)/final.def $(METAL_DIR)/reports/changed_instances.tsv
+
+metal_eco: metal_final metal_changes
 
 # Estimate the clock power of the released and the rebuilt tree before routing, at the workload's activity
 tree_power:
@@ -262,6 +336,12 @@ worst_paths_area: area_final
 worst_paths_clock: clock_final
 	@dir=$(CLOCK_DIR); export KIT_DIR=$(KIT_DIR); $(WORST_PATHS)
 
+worst_paths_spare: spare_final
+	@dir=$(SPARE_DIR); export KIT_DIR=$(KIT_DIR); $(WORST_PATHS)
+
+worst_paths_metal: metal_final
+	@dir=$(METAL_DIR); export KIT_DIR=$(KIT_DIR); $(WORST_PATHS)
+
 # Check that no control output is unknown after both resets
 CHECK_DIR ?= build/checks
 reset_xcheck:
@@ -300,7 +380,7 @@ define CHECKS_CHANGED
 	env BUILD_DIR=$(1) KIT_DIR=$(KIT_DIR) CHECK_DB=$(1)/final.odb SPEF_SLOW=$(1)/9_repair_slow.spef \
 	  SPEF_FAST=$(1)/9_repair_fast.spef $(OPENROAD) scripts/clock_tree.tcl || \
 	  { echo "$(3): clock_tree failed"; status=1; }; \
-	scripts/scan_flush.sh $(1)/final.odb $(BUILD_DIR)/scan_chains.txt $(CHECK_DIR)/scan_flush_$(4) || \
+	scripts/scan_flush.sh $(1)/final.odb $(or $(5),$(BUILD_DIR)/scan_chains.txt) $(CHECK_DIR)/scan_flush_$(4) || \
 	  { echo "$(3): scan_flush failed"; status=1; }; \
 	$(MAKE) worst_paths_$(4) || { echo "$(3): worst_paths failed"; status=1; }; \
 	exit $$status
@@ -317,6 +397,27 @@ checks_area: area_eco
 checks_clock: clock_eco
 	$(call CHECKS_CHANGED,$(CLOCK_DIR),tie_rule,checks_clock,clock)
 
+# The spare base is also held to the spare plan, and to the rebuilt-tree database's figures once both are signed off
+checks_spare: export SPARE_GROUPS := $(SPARE_DIR)/spare_groups.tsv
+checks_spare: spare_eco
+	$(call CHECKS_CHANGED,$(SPARE_DIR),tie_rule spare_reach,checks_spare,spare)
+
+spare_targets:
+	python3 scripts/base_compare.py build/signoff/clock/report.json build/signoff/spare/report.json \
+	  $(CLOCK_DIR)/final.def $(SPARE_DIR)/final.def --slack_fall_ns 0.006 --clock_rise_mw 0.02 --total_rise_mw 0.03 \
+	  --same_hold_buffers
+
+# The metal database keeps the spare base's rules, accepts its emptied ties and shifts through its own chains
+checks_metal: export TIE_EMPTIED := eco/metal/emptied_ties.txt
+checks_metal: export SPARE_USED := 1
+checks_metal: export SPARE_GROUPS := $(SPARE_DIR)/spare_groups.tsv
+checks_metal: metal_eco
+	$(call CHECKS_CHANGED,$(METAL_DIR),tie_rule spare_reach,checks_metal,metal,$(METAL_DIR)/scan_chains.txt)
+
+metal_targets:
+	python3 scripts/base_compare.py build/signoff/spare/report.json build/signoff/metal/report.json \
+	  $(SPARE_DIR)/final.def $(METAL_DIR)/final.def --setup_floor_ns 0.30 --hold_floor_ns 0.040 --same_hold_buffers
+
 # Judge each database with the sign-off command and record its figures
 signoff_frozen: frozen_views
 	$(SIGNOFF) --record --out build/signoff/full
@@ -330,12 +431,23 @@ signoff_area: area_views
 signoff_clock: clock_views
 	signoff run signoff/fpr_engine_clock.toml -j $(NUM_CORES) --record --out build/signoff/clock
 
+signoff_spare: spare_views
+	signoff run signoff/fpr_engine_spare.toml -j $(NUM_CORES) --record --out build/signoff/spare
+
+signoff_metal: metal_views
+	signoff run signoff/fpr_engine_metal.toml -j $(NUM_CORES) --record --out build/signoff/metal
+
 # Rebuild every database from the RTL, judge each, and run the project's own checks; fail at the end if any failed
+#
+# The spare base and the metal change are then held to the figures of the database that each starts from.
 signoff:
 	$(MAKE) clean_flow
 	$(MAKE) final
-	$(MAKE) -k -j4 -Otarget signoff_frozen signoff_eco signoff_area signoff_clock checks_frozen checks_eco checks_area \
-	  checks_clock reset_xcheck
+	@status=0; \
+	$(MAKE) -k -j4 -Otarget signoff_frozen signoff_eco signoff_area signoff_clock signoff_spare signoff_metal \
+	  checks_frozen checks_eco checks_area checks_clock checks_spare checks_metal reset_xcheck || status=1; \
+	$(MAKE) -k spare_targets metal_targets || status=1; \
+	exit $$status
 
 # Check the RTL, the testbench and the mutants
 SIGNOFF = signoff run signoff/fpr_engine.toml -j $(NUM_CORES)
@@ -358,4 +470,4 @@ flow_ci: place
 ci: function flow_ci early
 
 clean_flow:
-	rm -rf $(BUILD_DIR) $(KIT_DIR) $(ECO_DIR) $(AREA_DIR) $(CLOCK_DIR)
+	rm -rf $(BUILD_DIR) $(KIT_DIR) $(ECO_DIR) $(AREA_DIR) $(CLOCK_DIR) $(SPARE_DIR) $(METAL_DIR)

@@ -256,12 +256,12 @@ The register file is on ``axil_clk``. Addresses are byte addresses of 32-bit reg
      - STATUS_IRQ
      - RW1C
      - 0
-     - [0] FRAME_DONE, [1] DROP, [2] TIMEOUT, [3] MAP_ERROR, [4] EXTEND
+     - [0] FRAME_DONE, [1] DROP, [2] TIMEOUT, [3] MAP_ERROR, [4] EXTEND, [5] AFE_READY (revision 1.3)
    * - 0x100
      - STATUS
      - RO
      - 0
-     - [0] RUNNING, [1] INIT_BUSY, [2] BASELINE_READY, [3] COPY_SELECT
+     - [0] RUNNING, [1] INIT_BUSY, [2] BASELINE_READY, [3] COPY_SELECT, [4] QUIET_WAIT (revision 1.3)
    * - 0x104
      - FRAME_COUNT
      - RO
@@ -303,6 +303,15 @@ The register file is on ``axil_clk``. Addresses are byte addresses of 32-bit reg
      - 0
      - [9:0] current weight k + 1, sign-extended to 32 bits
 
+Revision 1.3
+~~~~~~~~~~~~
+
+Revision 1.3 of the register file adds two bits for the AFE port's quiet wait. Only the metal-change database (``fpr_engine_metal``) implements it. In the frozen, ECO, area-recovered, rebuilt-tree and spare-base databases, STATUS bit 4, STATUS_IRQ bit 5 and IRQ_ENABLE bit 5 read 0 and ignore writes.
+
+STATUS.QUIET_WAIT is high while the AFE port waits for AFE_QUIET quiet cycles, after a timeout and after a core reset, and low otherwise. It follows the wait with the same latency as a beat's acceptance: it is high in every cycle in which a beat would be dropped for the wait. During a core reset it reads 0, as the rest of the core status does, and it rises in the first cycle after the reset synchronizer releases.
+
+STATUS_IRQ.AFE_READY is set when a quiet wait ends, after a timeout or after a core reset, and is cleared by writing 1 to it. It is set at the ``axil_clk`` edge that is the second or the third ``core_clk`` edge after the edge at which QUIET_WAIT falls. IRQ_ENABLE bit 5 lets it reach ``irq``, one ``axil_clk`` cycle later, as for the other bits. A control reset clears STATUS_IRQ.AFE_READY and IRQ_ENABLE bit 5. A core reset leaves both as they are. A wait that a core reset cuts short sets no event, and a core reset asserted after a wait has ended but before that ``axil_clk`` edge drops the event, as it drops the other events in transfer.
+
 Configuration copy
 ~~~~~~~~~~~~~~~~~~
 
@@ -330,7 +339,7 @@ Requests that meet
    * - AW and W channels
      - Accepted in either order. The write takes effect in the cycle after both have been accepted. One write and one read are outstanding at most
    * - STATUS_IRQ bit written 1 in the cycle in which its event arrives
-     - The bit stays set
+     - The bit stays set. This holds for AFE_READY too
    * - Adaptation update and LOAD_WEIGHTS at one line start
      - LOAD_WEIGHTS wins
    * - WEIGHT_INIT written while a LOAD_WEIGHTS waits

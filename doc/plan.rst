@@ -461,6 +461,104 @@ The fix follows from each cause:
      - the repair's margin of 0.060 ns with 25 ps for the 2.9 ps above and the merged net's wire, and the slow-corner floor of 0.16 ns with 40 ps
    * - Where the removal runs
      - a session of its own after the rounds (``eco/clock_spare.tcl``): remove, route the merged nets, extract, and check as the rounds do, mending what the checks find up to two more times
-     - in the rounds' session the router holds its earlier routes, and it stopped on the merged nets (GRT-0703) or crashed on its next incremental route in three trial runs (r21)
+     - in the rounds' session the router holds its earlier routes, and it stopped on the merged nets (GRT-0703) in one trial run and crashed in three others, twice on its next incremental route and once in the electrical repair (r21)
 
 With both fixes, release 1.2.1 (run record r22) removes 124 of the 269 released hold buffers and adds 263, and holds 408 hold buffers (0.72% of the cell area) against release 1.2's 442. Sign-off gives +0.165, +0.103 and +0.062 ns of hold at slow, typical and fast, against release 1.2's +0.151, +0.101 and +0.060 ns, and +0.575 ns of setup at slow. The stage's one-corner figures on its last extraction (+0.0625 ns fast, +0.1032 ns typical) agree with sign-off's to 0.1 ps.
+
+Spare cells
+-----------
+
+The released databases hold no spare cells, so a functional fix after tape-out would need a new base. The spare-cell base (``make spare_eco``, ``build/spare/final.odb``) adds spare groups to the rebuilt-tree database, so that such a fix can be made in the metal layers alone. It starts from the rebuilt-tree database with the updated kit, and the stages before it are not changed.
+
+A group holds the cells that a fix of control logic needs: gates to decode and combine, an inverter and a buffer for polarity and drive, a mux for a load enable, and a flop for a new state bit. None is a cell that the kit update bans.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In a group
+     - Use
+   * - Two-input gates
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - decodes, enables, AND and OR with an inverter
+   * - Inverter
+     - ``sg13g2_inv_2``
+     - 2
+     - polarity
+   * - Mux
+     - ``sg13g2_mux2_1``
+     - 1
+     - a register's load enable, a read-data select
+   * - Three-input AOI and OAI
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - set-clear terms such as a sticky status bit
+   * - Buffer
+     - ``sg13g2_buf_2``
+     - 3
+     - drive, a clock branch for a new flop, and hold delay on a path between the two clocks, where a bit of the event transfer needs about three ``buf_2`` (``irq_events[4]`` to ``irq_status[4]`` carries three)
+   * - Scan flop with reset
+     - ``sg13g2_sdfrbpq_1``
+     - 2
+     - a new register bit, stitched into a chain
+   * - Antenna diode
+     - ``sg13g2_antennanp``
+     - 1
+     - a long new net, since a metal-only change can add no diode
+
+A group is 15 spare cells with 32 inputs, and 5 ``sg13g2_tielo``. Every spare input is tied low, each pin to the nearest tie of its group that still holds fewer than 8 loads, so that every tie meets the tie rule (8 loads within 50 um). Five ties leave 8 places free, so that no pin has to take a far tie. The diode's pin is left open. A spare flop has its clock, reset, scan enable, scan input and data tied low. It is held in reset and is no clock sink, so the clock trees, their sinks and their power do not change. Outputs are open, and every spare cell, tie and tie net is marked dont_touch.
+
+The groups follow the logic's density, and are denser where the control logic sits. ``eco/spare_groups.py`` places 28 groups by k-means over the placed logic cells, with the cells of the register file, the sequencer, the AFE port and the line assembler weighted 3 against 1 for the datapath. Each centre is then moved onto its nearest logic cell, so that none falls on a macro or the notch. The datapath's groups leave the edges of the logic thin, so groups are added where a cell is farther than 200 um from every centre (x plus y). On the rebuilt-tree placement this gives 44 groups, with 16 added for reach.
+
+The stage removes the fill and packs each group's cells, one at a time and nearest first, into the free row sites round its centre, with the ties spread among them. Where the rows round the centre are nearly full, the free sites are gaps of one or two sites and a group would spread over 80 um, which puts pins beyond a tie's 50 um. The group then moves to the first point on a ring of trial points up to 100 um away in x and y where its cells stay within 30 um of the point, or to the most compact one. The detailed placer then checks the new cells with every released cell locked, and the stage stops if a released cell has moved. Only the new tie nets are routed, antennas are repaired, the fill is put back and the GDS is written.
+
+On the rebuilt-tree database of the release this gives 660 spare cells (1.96% of the 33,594 placed cells) and 220 ties. 1,408 pins are tied, the farthest 47.9 um from its tie. Every logic cell lies within 236.4 um of a group's placed centre, and half of them within 94 um. The own check ``scripts/spare_reach.tcl`` measures, on the final database, the distance from every placed logic cell to the centre of the nearest group's placed cells, and fails above 240 um. It also fails on a group of the stage's list (``build/spare/spare_groups.tsv``) that is missing or stands more than 30 um from its recorded centre, on a group that lacks a kind of the mix, on a spare without dont_touch, on a spare input that floats or is not tied low, and on a spare output with a net. On the metal database, a used spare's inputs may take logic, but none may float.
+
+The spare base is held to the same run's rebuilt-tree database, with allowances for the tie wire that it adds beside the clock and signal nets. The area recovery measured that cost (run record r15). Its changed tie nets raised the extracted wire capacitance at the slow corner by 1.7 pF, and the total power at the workload by 10 uW, of which 6 uW on the clock network, while setup and hold moved by -3 to +4 ps. That is 5.9 uW of total and 3.5 uW of clock power for each pF of added wire. The tie nets do not switch, so the power comes from their neighbours' coupling and from the nets that the router moved. The spare ties' spanning trees on the placed base are 5,754 um long. Routed at about 1.2 times that and at the block's 0.205 fF per um at the slow corner, they add about 1.4 pF, which gives about 8 uW of total and 5 uW of clock power. The allowances are about four times that, 0.03 mW for the total and 0.02 mW for the clock network, because the ratio comes from another change and the router also moves neighbouring nets round the new cells. Both are tighter than the 0.10 and 0.06 mW that the release allows. The spares' leakage (about 3 nW a group at the typical corner) is negligible. Each of sign-off's slacks may fall by at most 6 ps, the area recovery's 3 ps for a like capacitance plus the few ps by which rebuilds from equal databases differ, and the hold buffers must be exactly those of the rebuilt-tree database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target, against the rebuilt-tree database of the same run
+     - Bound
+   * - Setup and hold at each corner, and shift mode
+     - at most 6 ps below
+   * - Hold buffers
+     - the same cells
+   * - Clock-network power at the workload
+     - at most 0.02 mW above
+   * - Total power at the workload
+     - at most 0.03 mW above
+   * - Sign-off, IR drop, DRC, LVS, own checks
+     - pass
+
+Metal-only change
+-----------------
+
+Revision 1.3 of the register file (interface, section Revision 1.3) is made on the spare-cell base as a metal-only change (``make metal_eco``, ``build/metal/final.odb``), as a fix after tape-out would be. The frozen RTL, testbench and design description stay as they are. The RTL change (``eco/metal/rtl.patch``) and the testbench change (``eco/metal/tb.patch``) are applied by ``eco/metal_sources.py`` to copies in ``build/metal/src``, with a design description of their own, ``build/metal/design.json``, which the metal configuration names.
+
+The change touches three units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - Registers
+   * - Sequencer
+     - STATUS bit 4 is the inverted ``quiet_ok`` of the AFE port, gated by the core reset. A new event AFE_READY is ``quiet_ok`` rising, held two cycles for the control clock like the other events.
+     - ``quiet_ok_q``, ``events_q[5]``, ``irq_events[5]`` (new)
+   * - Register file
+     - IRQ_ENABLE and STATUS_IRQ get bit 5, the interrupt takes it in, and the read multiplexer gives STATUS bit 4 and both bit 5s.
+     - ``irq_enable[5]``, ``irq_status[5]`` (new); ``irq``, ``s_axil_rdata[4]``, ``s_axil_rdata[5]`` (changed)
+   * - Top
+     - wider status and event buses
+     - none
+
+The netlist patch (``eco/metal_map.py``) synthesizes the patched RTL with the frozen flow's synthesis. That netlist is the equivalence check's reference. The script compares its registers with the spare base's by name and by function, cuts the fan-in cone of each new or changed register at the nets that already exist in the base, and maps the rest onto the spare kinds. Each new cell goes to an unused spare of its kind nearest its loads, and the spare's inputs move from their tie to the new nets. A used flop takes its clock from a leaf of its own clock (``core_clk``, ``axil_clk`` or the configuration bank's gated clock) that has room under the fanout limit, chosen by the delay that its load adds to the leaf's other sinks and by its own paths' slack, and its reset from a leaf of its domain's reset tree. Each used flop is stitched into a scan chain, and the metal database has its own chain description for the scan flush. No cell is added, removed, resized or moved.
+
+Only the changed nets are routed, on Metal1 to Metal5, and a long new net that breaks the antenna rule takes a spare diode. Timing is repaired with spare cells and wiring only. A tie whose every load the change took stays in the base with no load, and the tie check accepts exactly those ties in the metal database, listed by name in ``eco/metal/emptied_ties.txt``.
+
+The metal configuration keeps ``ports``, ``pins``, ``pin_order``, ``outline`` and ``base_layers`` against the spare base, and names ``TopVia1`` and ``TopMetal1`` as the layers that must not change. Its targets are sign-off's pass with equivalence against the patched synthesis and the patched testbench on RTL and netlists, setup of at least +0.30 ns at the slow corner, and hold of at least +0.040 ns at every corner in both modes.

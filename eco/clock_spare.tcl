@@ -7,9 +7,11 @@
 # (eco/clock.tcl) and removes them.
 #
 # It runs in a session of its own. In the rounds' session the router holds the routes of the rounds before: with
-# the buffers removed inside its incremental mode, its handler of the net merge stopped (GRT-0703), and with them
-# removed just before that mode, or taken out pin by pin inside it, the next incremental route crashed (signal 11),
-# in three trial runs. Here the buffers go before the router has started, and each merged net is then marked for it.
+# the buffers removed inside its incremental mode, its handler of the net merge stopped (GRT-0703). With them
+# removed just before that mode, the next incremental route crashed (signal 11). With them taken out pin by pin inside
+# it, the electrical repair crashed (signal 11) on a removed pin, and once the resizer's list was renewed, the next
+# incremental route crashed. Here the buffers go before the router has started, and each merged net is then marked
+# for it.
 
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 source [file join [file dirname [file normalize [info script]]] .. scripts clock_arrivals.tcl]

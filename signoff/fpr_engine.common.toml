@@ -1,7 +1,5 @@
 # Quirpon-FPR readout engine: sign-off settings of both databases
 
-design = "design.json"
-
 # The control clock is the core clock divided by two outside the block, rising edges aligned
 related_clocks = [["core_clk", "axil_clk"]]
 

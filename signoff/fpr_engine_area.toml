@@ -5,6 +5,7 @@ include = [
   "signoff/fpr_engine.common.toml",
   "signoff/fpr_engine_area.removed.toml",
 ]
+design = "design.json"
 
 # Shared ties change constants only, so the equivalence check compares against the frozen synthesis
 [files]

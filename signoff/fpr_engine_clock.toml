@@ -1,6 +1,7 @@
 # Quirpon-FPR readout engine sign-off, rebuilt-tree database with the updated kit
 
 include = ["signoff/fpr_engine.limits.toml", "signoff/fpr_engine.common.toml"]
+design = "design.json"
 
 # The rebuilt tree changes buffers only, so the equivalence check compares against the frozen synthesis
 [files]

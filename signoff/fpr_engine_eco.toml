@@ -1,6 +1,7 @@
 # Quirpon-FPR readout engine sign-off, ECO database with the updated kit
 
 include = ["signoff/fpr_engine.limits.toml", "signoff/fpr_engine.common.toml"]
+design = "design.json"
 
 # The ECO changes cells only, so the equivalence check compares against the frozen synthesis
 [files]
