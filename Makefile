@@ -30,7 +30,7 @@ STAGE = flow/run_stage.sh
   signoff_clock worst_paths worst_paths_eco worst_paths_area worst_paths_clock \
   spare_cells spare_final spare_views spare_changes spare_eco checks_spare spare_targets signoff_spare worst_paths_spare \
   metal_sources metal_synth metal_patch metal_ties metal_route metal_final metal_views metal_changes metal_eco checks_metal \
-  metal_targets signoff_metal worst_paths_metal
+  metal_targets signoff_metal worst_paths_metal metal_function
 
 synth:
 	@test -n "$(strip $(RTL_FILES))" || { echo "synth: no RTL files"; exit 1; }
@@ -188,7 +188,8 @@ SPARE_STAGE = env BUILD_DIR=$(SPARE_DIR) KIT_DIR=$(KIT_DIR) RELEASE_DIR=$(CLOCK_
 spare_cells: clock_final
 	@mkdir -p $(SPARE_DIR)
 	@$(SPARE_STAGE) spare_cells $(SPARE_DIR)/9_repair.odb $(CLOCK_DIR)/final.stamp $(KIT_DIR)/kit.stamp $(ECO_SCRIPTS) \
-	  eco/spare.tcl eco/spare_mix.tcl eco/spare_groups.py eco/tie_rule.tcl -- $(OPENROAD) eco/spare.tcl
+	  eco/spare.tcl eco/spare_mix.tcl eco/spare_groups.py eco/spare_place.py eco/spare_wires.py eco/tie_rule.tcl -- \
+	  $(OPENROAD) eco/spare.tcl
 
 spare_final: spare_cells
 	@$(SPARE_STAGE) final $(SPARE_DIR)/final.gds $(SPARE_DIR)/spare_cells.stamp flow/load.tcl flow/final.tcl \
@@ -466,8 +467,12 @@ flow_ci: place
 	$(OPENROAD) scripts/cell_count.tcl
 	$(OPENROAD) -db $(BUILD_DIR)/6_place.odb scripts/check_floorplan.tcl
 
+# Check the patched testbench on the patched RTL of the metal change
+metal_function: metal_sources
+	signoff run signoff/fpr_engine_metal.toml -j $(NUM_CORES) --only design,bench --out build/signoff/metal_function
+
 # Run every check of a landing
-ci: function flow_ci early
+ci: function metal_function flow_ci early
 
 clean_flow:
 	rm -rf $(BUILD_DIR) $(KIT_DIR) $(ECO_DIR) $(AREA_DIR) $(CLOCK_DIR) $(SPARE_DIR) $(METAL_DIR)

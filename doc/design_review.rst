@@ -97,3 +97,88 @@ The plan was reviewed twice by reading, against the requirements, by reviewers w
      - serious
      - The integration notes bound the skew between the two clock ports at 100 ps, and the constraints add it to the uncertainty of every path between the clocks.
      - sign-off timing of paths between the clocks
+
+Spare cells and the metal-only change
+-------------------------------------
+
+The spare plan, the register file's revision 1.3 and the metal-change flow (specification, sections Spare cells and Metal-only change, and the interface, section Revision 1.3) were reviewed in the same way before the change was mapped, by a reviewer who had no part in them, with the placed spare base at hand. The first five rows are cases that the release names. The rest are the review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR18
+     - ``layers`` in the metal configuration's [frozen] table names a layer that the change routes, such as Metal2. The change's first new wire then fails the frozen check.
+     - serious
+     - ``layers`` names only ``TopVia1`` and ``TopMetal1``. Signals route on Metal2 to Metal5 with pin access on Metal1.
+     - sign-off of the metal database (frozen, ``base_layers`` and ``layers``)
+   * - DR19
+     - ``design`` is set in the shared settings file, which every configuration includes, so the metal configuration cannot name the patched design description.
+     - serious
+     - ``design`` moved into each configuration. The metal configuration names ``build/metal/design.json``, which ``eco/metal_sources.py`` writes with the patched RTL, testbench and model.
+     - sign-off of the metal database (design, bench, gatesim, equiv, mutants, coverage)
+   * - DR20
+     - A long new net of the metal change breaks the antenna rule, and a metal-only change can add no diode.
+     - serious
+     - Every group holds an ``sg13g2_antennanp`` with its pin open, and every logic cell lies within 230 um of one. The metal stage gives a net that ``check_antennas`` flags the nearest unused spare diode and routes again, up to three times.
+     - the metal stage's antenna check, sign-off's antenna check
+   * - DR21
+     - A tie whose every load the change took holds no load, and ``tie_rule`` fails it.
+     - moderate
+     - The tie stays in place with its output open. ``tie_rule`` accepts exactly the ties that ``eco/metal/emptied_ties.txt`` lists, and fails on a listed tie that still holds a load and on an emptied tie that is not listed.
+     - ``make checks_metal`` (``tie_rule``), and ``tie_rule`` seen to fail on an emptied tie left out of the list
+   * - DR22
+     - The spare tie wire adds coupling beside clock and signal nets, and the router moves neighbouring nets round the new cells, so the base's slack and power can fall.
+     - moderate
+     - The specification derives the allowances (6 ps a slack, 0.02 mW clock, 0.03 mW total) from the area recovery's cost per pF of wire capacitance. The packing keeps spares off other nets' routed Metal1 and Via1.
+     - ``make spare_targets`` (``scripts/base_compare.py``)
+   * - DR23
+     - Legalizing each group from one point moved its cells up to 88 um, and groups spread over up to 88 x 57 um. On the placed base, 63 loads on 16 ties lay beyond 50 um of their tie, the worst 99.1 um.
+     - serious
+     - Each group is packed into free sites nearest its centre, and moves to a ring point where its cells stay within 30 um. Five ties a group leave spare places, and each pin takes the nearest tie with room.
+     - ``tie_rule`` on the spare base
+   * - DR24
+     - The spare base had no sign-off configuration, so its level and both target checks could not run.
+     - serious
+     - ``signoff/fpr_engine_spare.toml`` starts from the rebuilt-tree database and keeps ports, pins, pin order, outline, clock tree, placement and logic.
+     - sign-off of the spare base
+   * - DR25
+     - The power allowance took the area recovery's 10 uW as a cost per um of added tie wire. That change also moved 4,654 loads and rerouted 767 nets, so the figure is no cost of tie wire alone.
+     - moderate
+     - The allowance is derived per pF of added wire capacitance instead, from the spare ties' spanning trees on the placed base.
+     - ``make spare_targets``
+   * - DR26
+     - The change needs more hold delay than one group holds. The frozen design's ``irq_events[4]`` to ``irq_status[4]`` path needs three ``buf_2`` across the two clocks, and bit 5 takes the same path.
+     - moderate
+     - A group holds three ``buf_2``. The netlist patch chooses clock leaves by the new flops' own paths and puts spare buffers on a new flop's data where its hold is short.
+     - sign-off timing of the metal database, ``make metal_targets``
+   * - DR27
+     - ``spare_reach`` built its group list from the spares present, so a missing group failed only through the 240 um reach. Any one of 11 groups could be removed unnoticed.
+     - moderate
+     - ``spare_reach`` reads the stage's group list and fails on a listed group that is missing or stands more than 30 um from its recorded centre.
+     - ``spare_reach`` seen to fail on a database without spares
+   * - DR28
+     - On the metal database a used spare with an input taken off its tie and left open passed every check. Its tie could be accepted as emptied, and equivalence reads an undriven pin as 0.
+     - moderate
+     - ``spare_reach`` fails on any spare input without a net, and ``tie_rule`` accepts only the listed ties.
+     - ``make checks_metal``
+   * - DR29
+     - Revision 1.3 did not say what a core reset asserted after a wait has ended, but before the ``axil_clk`` edge that sets AFE_READY, does.
+     - minor
+     - The interface says that such a reset drops the event, as it drops the other events in transfer.
+     - not covered by a testbench case
+   * - DR30
+     - A new testbench run would never run, because the patched description keeps the frozen runs.
+     - minor
+     - The new checks go into the existing runs of the patched testbench.
+     - the patched testbench on RTL and netlists
+   * - DR31
+     - The plan did not say how a used flop's scan enable is connected, nor which chain neighbour it takes.
+     - minor
+     - The netlist patch takes the scan enable from a ``scan_en`` buffer with room, and stitches each used flop into a chain next to a flop of its own clock.
+     - ``scan_flush`` with the metal database's own chain description, shift-mode hold in sign-off

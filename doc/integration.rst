@@ -452,10 +452,22 @@ A third database, the area-recovered database (``make area_eco``, ``build/area/`
 
 A fourth database, the rebuilt-tree database (``make clock_eco``, ``build/clock/``), starts from the area-recovered database and builds both clock trees again for power (specification, section Clock power). It removes every clock-tree buffer and dummy load, builds trees of ``sg13g2_buf_8`` and ``sg13g2_buf_4`` with ``sg13g2_buf_2`` delays in front of single clock pins and a few ``sg13g2_buf_16`` where extraction found a tree buffer slow, hangs the macros at their lead again, adds hold buffers where the new tree needs them and removes the released ones that it leaves spare, and routes the changed nets again. The clock gates, the registers, the macros and every other cell stay where they were. It takes the updated kit, holds no banned cell, and keeps the outline, the pins, their order, the macros and the supply grid, so its LEF equals the others'. Its insertion delays differ from the other databases', so take them from its own model SDC headers: for release 1.2.1, ``core_clk`` 2.154, 1.329 and 0.865 ns and ``axil_clk`` 2.266, 1.410 and 0.949 ns at the slow, typical and fast corners. Its macro clock pins lead the registers by 0.465 to 0.602 ns at the slow corner, and its register skew is 0.40 ns there (sign-off). Time and extract it with the updated kit.
 
+Spare cells and metal-only changes
+----------------------------------
+
+A fifth database, the spare-cell base (``make spare_eco``, ``build/spare/``), is the rebuilt-tree database with spare groups in free row sites (specification, section Spare cells). Each group holds two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two ``sg13g2_inv_2``, one ``sg13g2_mux2_1``, one ``sg13g2_a21oi_1``, one ``sg13g2_o21ai_1``, three ``sg13g2_buf_2``, two ``sg13g2_sdfrbpq_1`` and one ``sg13g2_antennanp``, with every input tied low by the group's own ``sg13g2_tielo`` cells and every output open. No released cell moves, and only the tie nets are new wiring, so its LEF and pins equal the rebuilt-tree database's. The spares are named ``spare_gNN_KIND_K`` and their ties ``spare_gNN_tie_K``, and ``build/spare/spare_groups.tsv`` gives each group's centre. Its timing and power stay within a few ps and uW of the rebuilt-tree database, so its views replace that database's views one for one.
+
+A sixth database, the metal-change database (``make metal_eco``, ``build/metal/``), carries revision 1.3 of the register file (interface, section Revision 1.3) on that base. It changes only the wiring on Metal1 to Metal5 and the vias between them: every cell, fill cell and TopMetal shape is the base's, so a chip that has taped out with the spare base can take it as a metal-only mask change. Take a later change the same way:
+
+#. Write the RTL change as a patch in ``eco/metal/`` and the testbench change beside it, and list both in the Makefile's ``METAL_PATCHES``. ``make metal_sources`` applies them to copies in ``build/metal/src`` and writes the patched design description.
+#. ``make metal_eco`` synthesizes the patched RTL, maps the changed registers' cones onto the nearest spares (``eco/metal_map.py``, report ``build/metal/reports/metal_patch.tsv``), routes the changed nets and writes the GDS. ``make metal_ties`` writes the ties that the change empties to ``eco/metal/emptied_ties.txt``, which the tie check accepts by name.
+#. ``make views`` writes both new databases' views with the updated kit (``build/spare/views/`` and ``build/metal/views/``). The metal database has its own scan chain description, ``build/metal/scan_chains.txt``, because each used flop joins a chain.
+#. ``make signoff_metal checks_metal metal_targets`` judge it against the spare base.
+
 Hand-off views
 --------------
 
-Each database is handed over as GDS, LEF, Liberty, netlist, SPEF and SDC. ``make views`` writes the views of all four databases. ``make frozen_views`` alone writes those of the frozen database to ``build/flow/views/``, ``make eco_views`` alone those of the ECO database to ``build/eco/views/``, ``make area_views`` alone those of the area-recovered database to ``build/area/views/``, and ``make clock_views`` alone those of the rebuilt-tree database to ``build/clock/views/``. The last three are written with the updated kit, whose standard-cell Liberty and extraction rules replace the installed kit's (``flow/views.sh`` with ``BUILD_DIR``, ``KIT_DIR`` and ``VIEWS_DIR`` set). Every set takes the LEFs and the SRAM views from the installed kit.
+Each database is handed over as GDS, LEF, Liberty, netlist, SPEF and SDC. ``make views`` writes the views of all six databases. ``make frozen_views`` alone writes those of the frozen database to ``build/flow/views/``, ``make eco_views`` alone those of the ECO database to ``build/eco/views/``, ``make area_views`` alone those of the area-recovered database to ``build/area/views/``, and ``make clock_views`` alone those of the rebuilt-tree database to ``build/clock/views/``. The last three are written with the updated kit, whose standard-cell Liberty and extraction rules replace the installed kit's (``flow/views.sh`` with ``BUILD_DIR``, ``KIT_DIR`` and ``VIEWS_DIR`` set). Every set takes the LEFs and the SRAM views from the installed kit.
 
 .. list-table::
    :header-rows: 1

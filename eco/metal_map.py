@@ -39,6 +39,9 @@ parser.add_argument("--rounds", type=int, default=16)
 parser.add_argument("--words", type=int, default=512)
 # The register file sits between three groups only, so its gates reach about 260 um, past the groups' own 220 um
 parser.add_argument("--reach", type=float, default=320.0, help="farthest spare from its target, x plus y in um")
+parser.add_argument("--parasitics", help="the base's extraction, with {corner} for slow or fast "
+                    "(default: 9_repair_{corner}.spef beside the base)")
+parser.add_argument("--threads", type=int, default=1, help="threads of each timing session")
 arguments = parser.parse_args()
 
 out = pathlib.Path(arguments.out)
@@ -49,6 +52,19 @@ work.mkdir(parents=True, exist_ok=True)
 # Remove the outputs of an earlier run, so that a failed run leaves none behind
 for name in ("1_patch.odb", "reports/metal_patch.tsv", "emptied_ties.txt", "scan_chains.txt"):
     (out / name).unlink(missing_ok=True)
+
+# Time the base in the background while the netlists are compared
+#
+# Three sessions run, fast and slow in functional mode and fast in shift mode, one corner and mode each.
+pattern = arguments.parasitics or str(pathlib.Path(arguments.base).parent / "9_repair_{corner}.spef")
+parasitics = {corner: pathlib.Path(pattern.format(corner=corner)) for corner in ("fast", "slow")}
+for corner, path in parasitics.items():
+    if not path.is_file():
+        fail(f"no {corner} extraction of the base at {path}")
+base_timing = places.start_sessions(
+    [(corner, mode, arguments.base, parasitics[corner], False, places.BASE_BODY, {})
+     for corner, mode in (("fast", "func"), ("slow", "func"), ("fast", "shift"))], work, "base", progress,
+    arguments.threads)
 kit_lib = pathlib.Path("build/kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
 sram_dir = pathlib.Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref/sg13g2_sram/lib"
 sram_names = ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist"]
@@ -498,4 +514,5 @@ places.apply(
     block=block, base=base, base_sim=base_sim, new=new, new_sim=new_sim, cells=cells, targets=targets,
     added=added, changed=changed, new_pins=new_pins, mappings=mappings, leaf_of_port=leaf_of_port,
     kind_of=kind_of, spare_kinds=spare_kinds, out=out, reach=arguments.reach, rounds=arguments.rounds,
-    words=arguments.words, held=held, database=database, progress=progress, fail=fail)
+    words=arguments.words, held=held, database=database, progress=progress, fail=fail,
+    timing={"base": base_timing, "parasitics": parasitics, "work": work, "threads": arguments.threads})

@@ -163,7 +163,24 @@ foreach tie $ties {
 }
 set tied 0
 set farthest 0
-foreach pair [lsort -integer -index 0 $pairs] {
+set pairs [lsort -integer -index 0 $pairs]
+
+# Give each tie its nearest pin first, so that no tie is left without a load
+foreach tie $ties {
+  foreach pair $pairs {
+    lassign $pair gap name term
+    if {$name ne [$tie getName] || [$term getNet] ne "NULL"} {
+      continue
+    }
+    lassign [dict get $nets $name] net loads
+    $term connect $net
+    dict set nets $name [list $net [incr loads]]
+    set farthest [expr {max($farthest, $gap)}]
+    incr tied
+    break
+  }
+}
+foreach pair $pairs {
   lassign $pair gap tie term
   lassign [dict get $nets $tie] net loads
   if {[$term getNet] ne "NULL" || $loads >= $tie_fanout} {
@@ -189,6 +206,11 @@ foreach tie $ties {
 }
 if {$open > 0} {
   error "eco: $open spare inputs found no tie with room"
+}
+dict for {name entry} $nets {
+  if {[lindex $entry 1] == 0} {
+    error "eco: tie $name holds no load"
+  }
 }
 puts [format "eco: %d spare inputs tied low, the farthest %.1f um from its tie" $tied [expr {$farthest / double($dbu)}]]
 write_db $build_dir/1_place.odb

@@ -7,7 +7,7 @@ import numpy
 import odb
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-import spare_hold as wires  # noqa: E402
+import spare_wires as wires  # noqa: E402
 
 start_odb, start_def, groups_file, out_file, spread_um = sys.argv[1:6]
 layers = sys.argv[6].split(",")

@@ -28,8 +28,12 @@ def fail(message):
 
 
 def figures(path):
-    with open(path) as handle:
-        report = json.load(handle)
+    try:
+        with open(path) as handle:
+            report = json.load(handle)
+    except (OSError, ValueError) as error:
+        print(f"base_compare: FAIL, cannot read {path}: {error}")
+        sys.exit(1)
     if report.get("verdict") != "PASS":
         fail(f"{path} has verdict {report.get('verdict')}")
     return report["figures"]

@@ -427,11 +427,27 @@ foreach clock {core_clk axil_clk} {
     dict set domain_of [[sta::sta_to_db_inst $register] getName] $clock
   }
 }
+# Take every scan register but a spare flop whose clock a tie holds low
 set scan_registers {}
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} {
-    lappend scan_registers [$inst getName]
+  if {[$inst findITerm SCD] eq "NULL"} {
+    continue
   }
+  set clock_net [[$inst findITerm CLK] getNet]
+  set tied 0
+  if {$clock_net ne "NULL"} {
+    foreach term [$clock_net getITerms] {
+      if {[$term isOutputSignal] && [[[$term getInst] getMaster] getName] eq "sg13g2_tielo"} {
+        set tied 1
+      }
+    }
+  }
+  if {$tied} {
+    incr spare_flops
+    continue
+  }
+  lappend scan_registers [$inst getName]
 }
 set chain_faults {}
 set visited [dict create]
@@ -494,7 +510,7 @@ if {[llength $missed]} {
   lappend chain_faults "[llength $missed] scan registers on no chain, such as [lindex $missed 0]"
 }
 check scan_chains [expr {[llength $chain_faults] == 0}] [expr {[llength $chain_faults] ? [some $chain_faults] :
-  "8 chains of [join $lengths {, }] registers, 0 to 6 on core_clk and 7 on axil_clk"}]
+  "8 chains of [join $lengths {, }] registers, 0 to 6 on core_clk and 7 on axil_clk, $spare_flops spare flops held tied"}]
 
 if {$failures} {
   puts "check_floorplan: $failures items failed"

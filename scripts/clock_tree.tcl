@@ -35,6 +35,27 @@ set sinks [clock_sink_arrivals]
 set registers [dict get $sinks registers]
 set unclocked [dict get $sinks unclocked]
 
+# Leave out the spare flops, whose clock pin a tie holds low
+proc tied_low {pin_name} {
+  set slash [string last / $pin_name]
+  set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal] && [[[$term getInst] getMaster] getName] eq "sg13g2_tielo"} {
+      return 1
+    }
+  }
+  return 0
+}
+set tied [lmap pin $unclocked {expr {[tied_low $pin] ? $pin : [continue]}}]
+set unclocked [lmap pin $unclocked {expr {[tied_low $pin] ? [continue] : $pin}}]
+if {[llength $tied]} {
+  puts "clock_tree: [llength $tied] register clock pins held low by a tie (spare flops) left out, first [lindex $tied 0]"
+}
+
 # Report skew and insertion delay of the registers
 set status 0
 if {[llength $unclocked]} {

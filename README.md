@@ -105,7 +105,7 @@ Closed:
 
 Open:
 
-- The removal of spare hold buffers runs in a session of its own after the repair rounds, because in the rounds' session OpenROAD's router, which holds the routes of the rounds before, stopped on the merged nets (GRT-0703) or crashed on its next incremental route (signal 11) in three trial runs; the resizer's own buffer removal also refuses a buffer on a pin that a timing search went through (RSZ-0097). The merged nets are marked for the router by putting the cells beside each removed buffer back where they stand (run record r21). The cause inside OpenROAD was not looked into.
+- The removal of spare hold buffers runs in a session of its own after the repair rounds, because in the rounds' session OpenROAD's router, which holds the routes of the rounds before, stopped on the merged nets (GRT-0703) in one trial run and crashed (signal 11) in three others, twice on its next incremental route and once in the electrical repair; the resizer's own buffer removal also refuses a buffer on a pin that a timing search went through (RSZ-0097). The merged nets are marked for the router by putting the cells beside each removed buffer back where they stand (run record r21). The cause inside OpenROAD was not looked into.
 - Hold buffers that the rounds add are not removed again when a later round leaves them spare; only the released ones are judged.
 - The stage does not give the same routes from two databases whose DEFs are equal. OpenROAD's router visits cells by object id, and two clean rebuilds store a few cells under other ids, so their routes differ on some nets and their figures by a few ps (run record r19). Reading the database back from its DEF would fix the ids but drops the design hierarchy that the ECO's repair relies on. The README gives the rebuilt-tree figures with the spread seen between two such rebuilds. Run twice from one database file, the stage gave byte-identical DEFs (run record r20); release 1.2's stage differed there only in the order in which the router listed a few nets' segments (r19).
 - The placement estimate still differs from extraction net by net (an RMS error of 19% in wire capacitance on the clock nets over 20 fF, and up to 80% short on nets that run round a macro). The stage therefore strengthens slow tree buffers on each extraction, and a global route was no better as the estimate (run record r19).
@@ -130,18 +130,23 @@ The test command, which CI runs (`.ci/run`):
 
     make ci
 
-It runs the testbench, coverage and mutants through `signoff`, the flow through placement with the floorplan check, and the early sign-off of the placed database's constraints.
+It runs the testbench, coverage and mutants through `signoff`, the patched testbench of the metal change on its patched RTL, the flow through placement with the floorplan check, and the early sign-off of the placed database's constraints.
 
 | Command | What it does |
 |---|---|
 | `make final` | the frozen database and its GDS in `build/flow/` |
-| `make views` | the hand-off views of all four databases, in `build/flow/views/`, `build/eco/views/`, `build/area/views/` and `build/clock/views/` (`make frozen_views`, `make eco_views`, `make area_views` and `make clock_views` for one) |
+| `make views` | the hand-off views of all six databases, in `build/flow/views/`, `build/eco/views/`, `build/area/views/`, `build/clock/views/`, `build/spare/views/` and `build/metal/views/` (`make frozen_views`, `make eco_views`, `make area_views`, `make clock_views`, `make spare_views` and `make metal_views` for one) |
 | `make kit` | the kit update, applied to a copy of the installed kit in `build/kit/` |
 | `make eco` | the kit-update ECO on the frozen final database (rebuilt first when missing), and its changed-instance report, in `build/eco/` |
 | `make area_eco` | the area-recovery ECO on the ECO database, and its changed-instance report, in `build/area/` |
 | `make area_except` | writes the removed ties into `signoff/fpr_engine_area.removed.toml`, the area configuration's frozen exceptions (commit the file after the grouping changes) |
 | `make clock_eco` | the clock-tree ECO on the area-recovered database, and its changed-instance report, in `build/clock/` |
-| `make checks_frozen`, `make checks_eco`, `make checks_area`, `make checks_clock` | the project's own checks on each final database |
+| `make spare_eco` | the spare-cell base on the rebuilt-tree database, and its changed-instance report, in `build/spare/` |
+| `make metal_eco` | the metal-only change of revision 1.3 on the spare base (patched sources, synthesis, netlist patch, routing, GDS), and its changed-instance report, in `build/metal/` |
+| `make metal_ties` | writes the ties that the metal change empties into `eco/metal/emptied_ties.txt`, which the tie check accepts by name (commit the file after the mapping changes) |
+| `make metal_function` | the patched testbench on the patched RTL, through `signoff` (part of `make ci`) |
+| `make checks_frozen`, `make checks_eco`, `make checks_area`, `make checks_clock`, `make checks_spare`, `make checks_metal` | the project's own checks on each final database |
+| `make spare_targets`, `make metal_targets` | the spare base's and the metal change's sign-off figures against the database that each starts from (after their sign-offs) |
 | `make buffer_origins`, `make tie_wire` | buffers and inverters of the frozen, ECO and area-recovered databases by origin, and the routed wire of the tie nets |
 | `make clock_paths` | the rebuilt tree's clock nets and pins on the placement estimate and on extraction, for each of the stage's databases, with the latest register paths stage by stage and what changed between the repair rounds, in `build/clock/reports/clock_paths/` |
 | `make tree_power`, `make clock_report` | the clock power of the released and the rebuilt tree before routing, at the workload's activity, and the clock network report of the area-recovered and the rebuilt-tree database from their sign-off power (after `make signoff`) |
@@ -159,7 +164,7 @@ Make `build/` a link to a folder outside the checkout if you want results to sur
 | `model/` | reference model and its self-test |
 | `constraints/` | SDC by mode |
 | `flow/`, `scripts/` | synthesis settings, flow stages, the project's own checks |
-| `eco/` | the kit-update script and the stages of the three ECOs |
-| `signoff/` | sign-off configurations of the four databases and the specification's limits |
+| `eco/` | the kit-update script, the stages of the three ECOs, the spare base and the metal change, and the metal change's RTL and testbench patches (`eco/metal/`) |
+| `signoff/` | sign-off configurations of the six databases and the specification's limits |
 | `doc/` | specification (`plan.rst`), interface, integration notes, verification, review table |
 | `runs/` | run table and records |
