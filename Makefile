@@ -249,7 +249,8 @@ metal_views: metal_final
 
 # Report every instance that the metal change touched, against the spare base
 metal_changes: metal_final
-	python3 eco/changes.py $(SPARE_DIR)/final.def $(METAL_DIR)/final.def $(METAL_DIR)/reports/changed_instances.tsv
+	python3 eco/changes.py $(SPARE_DIR)/final.def $(METAL_DIR)/final.def $(METAL_DIR)/reports/changed_instances.tsv \
+	  $(METAL_DIR)/changes_metal.tsv
 
 metal_eco: metal_final metal_changes
 

@@ -557,7 +557,36 @@ The change touches three units:
      - wider status and event buses
      - none
 
-The netlist patch (``eco/metal_map.py``) synthesizes the patched RTL with the frozen flow's synthesis. That netlist is the equivalence check's reference. The script compares its registers with the spare base's by name and by function, cuts the fan-in cone of each new or changed register at the nets that already exist in the base, and maps the rest onto the spare kinds. Each new cell goes to an unused spare of its kind nearest its loads, and the spare's inputs move from their tie to the new nets. A used flop takes its clock from a leaf of its own clock (``core_clk``, ``axil_clk`` or the configuration bank's gated clock) that has room under the fanout limit, chosen by the delay that its load adds to the leaf's other sinks and by its own paths' slack, and its reset from a leaf of its domain's reset tree. Each used flop is stitched into a scan chain, and the metal database has its own chain description for the scan flush. No cell is added, removed, resized or moved.
+The netlist patch (``eco/metal_map.py``) synthesizes the patched RTL with the frozen flow's synthesis. That netlist is the equivalence check's reference. The script compares its registers with the spare base's by name, and by random-vector simulation of their next-state functions over 524,288 patterns, and finds 5 new registers and 3 changed ones (``irq``, ``s_axil_rdata[4]`` and ``[5]``). It simulates both netlists with the same values on register outputs and ports and matches their nets by signature, in either polarity. A new register's fan-in cone is cut at the nets that already exist in the base. The patched synthesis rebuilds the whole read multiplexer, so a changed register's next state is written instead as its base data net OR a small term over nearby base nets and the new registers, checked on patterns left out of the search. The matches rest on simulation, and sign-off's equivalence check proves the result. Yosys and ABC map the new logic onto the spare kinds alone, and each gate and flop goes to the unused spare of its kind nearest its loads.
+
+A used flop takes its clock from a leaf of its own clock (``core_clk``, ``axil_clk`` or the configuration bank's gated clock) that drives register clock pins and has room under the fanout limit. The leaf is chosen by the hold and setup of the flop's own paths, timed on the base's extraction one corner at a time as sign-off times them, and the added load's cost to the leaf's other sinks (about 11 ps at fast and 27 ps at slow for 21 fF) must leave them at the base's worst hold or better. A flop whose estimated hold is under +0.080 ns gets spare ``buf_2`` in front of its data pin. A new load never goes on a net that holds the fanout limit already. Where every copy of the signal is full and its driver is a buffer or an inverter, a spare of that kind takes the driver's input and drives the new loads. The reset comes from a leaf of its domain's reset tree, and the scan enable from a ``scan_en`` buffer with room. Each used flop is stitched into a scan chain between two flops of its own clock, chosen by the hold of both new hops in either mode. The metal database has its own chain description (``build/metal/scan_chains.txt``) for the scan flush. No cell is added, removed, resized or moved.
+
+On the working build's spare base the change takes 31 spares in six groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Spares used
+     - For
+   * - g22
+     - 1 ``inv``
+     - a copy of the write-data inverter ``u_register_file/_1023_``, whose net holds the fanout limit of 8 already, taken from its input ``w_data[5]``
+   * - g25
+     - 1 flop, 1 ``o21ai``
+     - ``quiet_ok_q``, a gate of ``irq_status[5]``'s next state
+   * - g31
+     - 2 flops, 3 ``buf_2``, 2 ``inv``, 2 ``nand2``, 2 ``nor2``, 1 ``a21oi``, 1 ``o21ai``
+     - ``irq_enable[5]`` with its load logic, ``irq_status[5]`` with three buffers of hold delay and a gate of its next state, part of the read term of bit 4, a gate of the event
+   * - g35
+     - 2 flops, 2 ``inv``, 2 ``nand2``, 1 ``o21ai``
+     - ``events_q[5]``, ``irq_events[5]`` with its gates, a gate of ``irq_status[5]``'s next state, parts of both read terms
+   * - g42
+     - 1 ``a21oi``, 2 ``inv``, 2 ``nand2``, 1 ``o21ai``
+     - the rest of both read terms
+   * - g43
+     - 1 ``a21oi``, 1 ``inv``
+     - the interrupt's term for bit 5
 
 Only the changed nets are routed, on Metal1 to Metal5, and a long new net that breaks the antenna rule takes a spare diode. Timing is repaired with spare cells and wiring only. A tie whose every load the change took stays in the base with no load, and the tie check accepts exactly those ties in the metal database, listed by name in ``eco/metal/emptied_ties.txt``.
 

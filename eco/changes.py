@@ -10,7 +10,7 @@ import collections
 import re
 import sys
 
-REASONS = ["ban", "setup", "hold", "electrical", "antenna", "tie", "clock_tree"]
+REASONS = ["ban", "setup", "hold", "electrical", "antenna", "tie", "clock_tree", "spare"]
 
 
 def statements(path, section):

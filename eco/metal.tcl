@@ -189,4 +189,5 @@ report_misses "metal change"
 foreach corner {slow fast typ} {
   file copy -force $build_dir/2_route_$corner.spef $build_dir/9_repair_$corner.spef
 }
+write_changes changes_metal.tsv
 save_stage 9_repair.odb
