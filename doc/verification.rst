@@ -64,6 +64,31 @@ In the mutant run of ``signoff run --only mutants`` the testbench catches 29 of 
    * - ``leakage_estimator.sv``: ``push`` without reset
      - The clocks run through the reset, so the first edge loads 0. A shorter pulse can only move a queue pointer or write an entry, and both pointers are cleared at the next conversion and every entry is written before it is read.
 
+Revision 1.3 checks
+-------------------
+
+The metal change's testbench (``eco/metal/tb.patch``, applied by make to a copy) keeps the twelve runs and adds its checks where they belong. The scoreboard follows the AFE port's quiet wait cycle by cycle, and every STATUS read in every run is judged for QUIET_WAIT in the cycle of its address handshake. Every STATUS_IRQ read expects AFE_READY from the waits that have ended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Revision 1.3 checks
+   * - ``test=afe_errors``
+     - AFE_READY at the end of the wait after a timeout, set at the second or third core edge after the wait ends, and ``irq`` with only bit 5 enabled from the third core cycle after that edge; the write-1 clear; QUIET_WAIT during and after the wait
+   * - ``test=core_reset``
+     - AFE_READY at the end of the wait after a core reset; the core reset leaves AFE_READY and IRQ_ENABLE bit 5, so ``irq`` stays high through it; STATUS reads 0 during the reset, QUIET_WAIT too; a write of 1 to AFE_READY in each cycle from two control cycles before its event to two after, the event winning in its own cycle; a wait that a second reset cuts short sets no event
+   * - ``test=axil_reset``
+     - the control reset clears AFE_READY and IRQ_ENABLE bit 5, and ``irq`` falls
+   * - ``test=min_resets``
+     - STATUS read in every cycle from the assertion of a 4-cycle core reset to the cycles after its release, in both phases of the control clock, and QUIET_WAIT after a core reset in test mode
+   * - ``test=config``
+     - IRQ_ENABLE bit 5 to ``irq``: high with AFE_READY set and enabled, low with bit 5 clear, low again once AFE_READY is cleared
+   * - the other runs
+     - STATUS and STATUS_IRQ reads, and the expected STATUS_IRQ values with AFE_READY
+
+On the unpatched RTL every one of the twelve runs fails (for example ``ERROR core reset: after the quiet wait that follows the power-up reset: STATUS_IRQ reads 0x00000000, AFE_READY expected 1``). The case of a core reset asserted after a wait has ended, but before the control edge that sets AFE_READY, has no check of its own.
+
 Project scripts
 ---------------
 
@@ -115,6 +140,15 @@ Project scripts
    * - ``scripts/tie_rule.tcl``
      - Every tie holds 1 to 8 loads, each within 50 um of its output pin in x plus y (specification, section Area recovery).
      - The released ECO database, with 57 loads beyond 50 um (the farthest at 139.5 um), and a scratch copy of the rule with a fanout bound of 7, which fails 556 ties of the area-recovered database.
+   * - ``scripts/tie_rule.tcl`` with ``TIE_EMPTIED``
+     - On the metal database, a tie listed in ``eco/metal/emptied_ties.txt`` may hold no load, and must hold none. Every other tie is held to the rule.
+     - The metal database with one emptied tie left out of the list (``tie_rule: FAIL, spare_g42_tie_2 drives no net``), and a list that names a tie missing from the rebuilt-tree database.
+   * - ``scripts/spare_reach.tcl``
+     - Every group of the stage's list stands within 30 um of its recorded centre and holds the whole mix, every spare is dont_touch, an unused spare has every input tied low and every output open, no spare input floats, and every logic cell lies within 240 um of a group (specification, section Spare cells).
+     - The rebuilt-tree database, which holds no spare (``spare_reach: FAIL, no spare group``).
+   * - ``scripts/base_compare.py`` (``make spare_targets``, ``make metal_targets``)
+     - Every sign-off slack, the clock and total power and the hold buffers of a database against the database that it starts from, with the specification's allowances, and the metal change's setup and hold floors.
+     - The area-recovered database taken as the spare base, against the rebuilt tree (15 misses: slow setup 410.3 ps down, clock power 4,724 uW up, the hold buffers 124 new and 263 gone), and a report that does not exist.
    * - ``scripts/buffer_origins.tcl`` (``make buffer_origins``)
      - Every buffer and inverter has an origin by its name, and its input is on a clock net exactly when the origin is the clock tree or a macro clock branch.
      - A scratch copy without the hold-repair row (546 cells of the frozen database of no known origin), and one that expects ``macro_clk_delay`` cells on a signal net.

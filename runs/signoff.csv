@@ -59,3 +59,18 @@ fpr_engine_eco,setup_slack_ns,0.160354
 fpr_engine_eco,synth_cells,28467
 fpr_engine_eco,timed_endpoints,15502
 fpr_engine_eco,wire_length_um,2.01124e+06
+fpr_engine_spare,bench_row_cycles,524
+fpr_engine_spare,bench_settle_ext_cycles,10
+fpr_engine_spare,cell_area_um2,525071
+fpr_engine_spare,core_area_um2,2.92185e+06
+fpr_engine_spare,die_area_um2,2.99799e+06
+fpr_engine_spare,excepted_endpoints,1440
+fpr_engine_spare,exceptions,8
+fpr_engine_spare,hold_slack_ns,0.061568
+fpr_engine_spare,max_delays_ns,66.04
+fpr_engine_spare,period_ns,8.68
+fpr_engine_spare,power_mw,15.1674
+fpr_engine_spare,setup_slack_ns,0.57908
+fpr_engine_spare,synth_cells,28467
+fpr_engine_spare,timed_endpoints,15502
+fpr_engine_spare,wire_length_um,2.00304e+06

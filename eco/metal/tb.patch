@@ -1,6 +1,6 @@
 diff -ru a/tb/fpr_scoreboard.sv b/tb/fpr_scoreboard.sv
 --- a/tb/fpr_scoreboard.sv	2026-12-27 15:24:52.967606440 +0000
-+++ b/tb/fpr_scoreboard.sv	2026-12-27 15:48:37.848517458 +0000
++++ b/tb/fpr_scoreboard.sv	2026-12-27 17:56:13.094774926 +0000
 @@ -7,6 +7,8 @@
  (
    input logic clk,
@@ -18,7 +18,7 @@ diff -ru a/tb/fpr_scoreboard.sv b/tb/fpr_scoreboard.sv
  
    // Register mirror kept by the test
    logic [31:0] mirror[CFG_COUNT];
-@@ -88,6 +91,26 @@
+@@ -88,6 +91,35 @@
    int strobe_quiet_gap = 0;
    int gate_off_quiet_gap = 0;
  
@@ -29,11 +29,20 @@ diff -ru a/tb/fpr_scoreboard.sv b/tb/fpr_scoreboard.sv
 +  // from the first cycle after a timeout or after the reset synchronizer releases, and ends
 +  // after the first cycle in which afe_valid has been low for AFE_QUIET cycles. AFE_READY is
 +  // set at the control edge that is the second or third core edge after the wait ends.
++  //
++  // The timeout cycle is the one BURST_TIMEOUT cycles after afe_convert, or the one after it
++  // when the cycles are counted from the one after afe_convert: the interface leaves this open,
++  // so an early and a late count follow each wait, and they agree once a beat restarts it.
 +  bit quiet_wait = 1'b0;
-+  int quiet_low = 0;
++  bit quiet_early = 1'b0;
++  bit quiet_late = 1'b0;
++  int quiet_low_early = 0;
++  int quiet_low_late = 0;
 +  int quiet_copy = 32;
 +  bit quiet_timeout = 1'b0;
++  bit quiet_timeout_late = 1'b0;
 +  longint quiet_fall = -1;
++  longint ready_first = -1;
 +  longint ready_edge = -1;
 +  longint ready_taken = -1;
 +  int quiet_waits = 0;
@@ -45,7 +54,7 @@ diff -ru a/tb/fpr_scoreboard.sv b/tb/fpr_scoreboard.sv
    // Announced sample count
    logic [1:0] samples_before = '0;
    bit samples_changed = 1'b0;
-@@ -130,7 +153,7 @@
+@@ -130,7 +162,7 @@
    int frame_abort_count = 0;
    int frame_count = 0;
    int line_number = 0;
@@ -54,7 +63,7 @@ diff -ru a/tb/fpr_scoreboard.sv b/tb/fpr_scoreboard.sv
  
    // Progress and figures
    int frames_done = 0;
-@@ -431,6 +454,7 @@
+@@ -431,6 +463,7 @@
        timeout_count = saturate_count(timeout_count);
        status_irq[2] = 1'b1;
        quiet_needed = 1'b1;
@@ -62,7 +71,7 @@ diff -ru a/tb/fpr_scoreboard.sv b/tb/fpr_scoreboard.sv
        if (verbose)
          $display("[%0t] scoreboard: burst closed by timeout after %0d beats", $time, burst_beats);
      end
-@@ -661,15 +685,79 @@
+@@ -661,15 +694,105 @@
      end
    endfunction
  
@@ -79,36 +88,62 @@ diff -ru a/tb/fpr_scoreboard.sv b/tb/fpr_scoreboard.sv
 +  function automatic void quiet_reset();
 +    quiet_seen[now % HISTORY] = 2'd0;
 +    quiet_wait = 1'b1;
-+    quiet_low = 0;
++    quiet_early = 1'b1;
++    quiet_late = 1'b1;
++    quiet_low_early = 0;
++    quiet_low_late = 0;
 +    quiet_timeout = 1'b0;
++    quiet_timeout_late = 1'b0;
 +    if (ready_edge >= now)
 +      ready_edge = -1;
++  endfunction
++
++  // Give the control edge that takes the event of a wait ended at the given edge: control edges
++  // come at odd core edges
++  function automatic longint ready_after(longint fall);
++    return fall + (fall % 2 == 1 ? 2 : 3);
++  endfunction
++
++  // Count one wait on from its timeout; give QUIET_WAIT in this cycle, 2 in the timeout cycle
++  // itself, whose beat the timeout drops
++  function automatic logic [1:0] quiet_advance(bit timeout, ref bit waiting, ref int low);
++    logic [1:0] seen = timeout && !waiting ? 2'd2 : {1'b0, waiting};
++    if (timeout) begin
++      waiting = 1'b1;
++      low = 0;
++    end else if (waiting) begin
++      low = afe_valid === 1'b1 ? 0 : low + 1;
++      if (low >= quiet_copy)
++        waiting = 1'b0;
++    end
++    return seen;
 +  endfunction
 +
 +  // Judge QUIET_WAIT in this cycle and count the wait on
 +  function automatic void quiet_step();
 +    logic [1:0] seen;
++    logic [1:0] seen_late;
++    bit early_before = quiet_early;
++    bit late_before = quiet_late;
 +    if (since_release < (test_mode === 1'b1 ? 1 : 3)) begin
 +      // The synchronizer still holds the core in reset
 +      seen = 2'd0;
 +    end else begin
-+      // Leave open the timeout cycle itself, whose beat the timeout drops
-+      seen = quiet_timeout && !quiet_wait ? 2'd2 : {1'b0, quiet_wait};
-+      if (quiet_timeout) begin
-+        quiet_wait = 1'b1;
-+        quiet_low = 0;
-+      end else if (quiet_wait) begin
-+        quiet_low = afe_valid === 1'b1 ? 0 : quiet_low + 1;
-+        if (quiet_low >= quiet_copy) begin
-+          quiet_wait = 1'b0;
-+          quiet_fall = now;
-+          quiet_waits++;
-+          // Control edges come at odd core edges
-+          ready_edge = now + (now % 2 == 1 ? 2 : 3);
-+        end
++      seen = quiet_advance(quiet_timeout, quiet_early, quiet_low_early);
++      seen_late = quiet_advance(quiet_timeout_late, quiet_late, quiet_low_late);
++      if (seen != seen_late)
++        seen = 2'd2;
++      if (early_before && !quiet_early)
++        ready_first = ready_after(now);
++      if (late_before && !quiet_late) begin
++        quiet_fall = now;
++        quiet_waits++;
++        ready_edge = ready_after(now);
 +      end
 +    end
 +    quiet_seen[now % HISTORY] = seen;
++    quiet_wait = quiet_early || quiet_late;
++    quiet_timeout_late = quiet_timeout;
 +    quiet_timeout = 1'b0;
 +    quiet_copy = copy_quiet();
 +  endfunction
@@ -142,7 +177,7 @@ diff -ru a/tb/fpr_scoreboard.sv b/tb/fpr_scoreboard.sv
        since_release = 0;
        samples_changed = 1'b0;
        samples_before = afe_samples;
-@@ -711,7 +799,9 @@
+@@ -711,7 +834,9 @@
        end
        samples_before = afe_samples;
        ext_before = gate_settle_ext === 1'b1;
@@ -258,8 +293,8 @@ diff -ru a/tb/tb_fpr_engine.sv b/tb/tb_fpr_engine.sv
      check_weights();
 diff -ru a/tb/tb_fpr_engine_tests.svh b/tb/tb_fpr_engine_tests.svh
 --- a/tb/tb_fpr_engine_tests.svh	2026-12-27 15:24:52.967826450 +0000
-+++ b/tb/tb_fpr_engine_tests.svh	2026-12-27 16:47:20.480496962 +0000
-@@ -43,6 +43,56 @@
++++ b/tb/tb_fpr_engine_tests.svh	2026-12-27 18:57:52.209143296 +0000
+@@ -43,6 +43,61 @@
        fail($sformatf("STATUS.RUNNING is %b, expected %b", data[0], expected));
    endtask
  
@@ -297,9 +332,14 @@ diff -ru a/tb/tb_fpr_engine_tests.svh b/tb/tb_fpr_engine_tests.svh
 +  task automatic check_ready_irq(input string name);
 +    if (u_sb.ready_taken < 0 || u_sb.ready_taken < u_sb.quiet_fall)
 +      fail($sformatf("%s: no AFE_READY was due", name));
-+    else if (ready_irq_cycle != u_sb.ready_taken + 3)
-+      fail($sformatf("%s: irq high from core cycle %0d, expected %0d (wait ended in cycle %0d)",
-+                     name, ready_irq_cycle, u_sb.ready_taken + 3, u_sb.quiet_fall));
++    else if (ready_irq_cycle < u_sb.ready_first + 3 || ready_irq_cycle > u_sb.ready_taken + 3)
++      fail($sformatf("%s: irq %s, expected high from core cycle %0d%s (wait ended in cycle %0d)",
++                     name, ready_irq_cycle < 0 ? $sformatf("still low in core cycle %0d", status_cycle)
++                                               : $sformatf("high from core cycle %0d", ready_irq_cycle),
++                     u_sb.ready_first + 3,
++                     u_sb.ready_first == u_sb.ready_taken ? ""
++                                                          : $sformatf(" or %0d", u_sb.ready_taken + 3),
++                     u_sb.quiet_fall));
 +  endtask
 +
 +  // Clear AFE_READY and watch irq from a known low
@@ -316,7 +356,7 @@ diff -ru a/tb/tb_fpr_engine_tests.svh b/tb/tb_fpr_engine_tests.svh
    // Sustained scan at four samples, image stream always ready
    task automatic test_workload();
      setup();
-@@ -150,7 +200,9 @@
+@@ -150,7 +205,9 @@
      reg_check(STATUS, vector_header[22], "STATUS");
      for (int tap = 0; tap < u_sb.taps; tap++)
        reg_check(WEIGHT + 12'(4 * tap), vector_header[23 + tap], $sformatf("WEIGHT[%0d]", tap));
@@ -327,7 +367,7 @@ diff -ru a/tb/tb_fpr_engine_tests.svh b/tb/tb_fpr_engine_tests.svh
      reg_check(LINE_NUMBER, vector_header[30], "LINE_NUMBER");
    endtask
  
-@@ -273,12 +325,19 @@
+@@ -273,12 +330,19 @@
  
    // Extra, early, missing and late AFE beats
    task automatic test_afe_errors();
@@ -347,7 +387,7 @@ diff -ru a/tb/tb_fpr_engine_tests.svh b/tb/tb_fpr_engine_tests.svh
      queue_frames(2, 2);
      command(CMD_START);
      wait_burst_of_line(2, 10);
-@@ -292,6 +351,17 @@
+@@ -292,6 +356,17 @@
      $display("[%0t] afe errors: burst stops after 128 of 256 beats", $time);
      u_afe.stop_after = 128;
      u_afe.resume_after = -1;
@@ -365,7 +405,7 @@ diff -ru a/tb/tb_fpr_engine_tests.svh b/tb/tb_fpr_engine_tests.svh
      wait_lit_line(10);
      // The 156 late beats resume within AFE_QUIET of the timeout and still arrive
      // when a gate-off line that ignored the quiet wait would convert
-@@ -299,6 +369,15 @@
+@@ -299,6 +374,15 @@
      u_afe.gap_percent = 0;
      u_afe.stop_after = 100;
      u_afe.resume_after = 1024 - 100 + 20;
@@ -381,7 +421,7 @@ diff -ru a/tb/tb_fpr_engine_tests.svh b/tb/tb_fpr_engine_tests.svh
      wait_lit_line(11);
      $display("[%0t] afe errors: gate-off line converted %0d cycles after the last late beat", $time,
               u_sb.gate_off_quiet_gap);
-@@ -336,16 +415,23 @@
+@@ -336,16 +420,23 @@
      core_cycles(65600);
      check_counters();
      reg_check(DROP_COUNT, 32'd65535, "DROP_COUNT after 65540 drops");
@@ -405,7 +445,7 @@ diff -ru a/tb/tb_fpr_engine_tests.svh b/tb/tb_fpr_engine_tests.svh
      u_map.valid_percent = 30;
      u_sink.ready_percent = 70;
      queue_frames(2, 1);
-@@ -357,10 +443,28 @@
+@@ -357,10 +448,28 @@
      if (!(u_map.busy && u_map.beat > 0 && u_map.beat < GROUPS - 1))
        fail("core reset: the map source is not in the middle of a row");
      u_map.cut();
@@ -435,7 +475,7 @@ diff -ru a/tb/tb_fpr_engine_tests.svh b/tb/tb_fpr_engine_tests.svh
      u_map.queue_row(1'b0);
      queue_frames(2, 1);
      u_map.valid_percent = 100;
-@@ -383,6 +487,13 @@
+@@ -383,6 +492,13 @@
              @(posedge axil_clk);
            u_axil.write(COMMAND, CMD_START);
          end
@@ -449,12 +489,12 @@ diff -ru a/tb/tb_fpr_engine_tests.svh b/tb/tb_fpr_engine_tests.svh
        join
        $display("[%0t] core reset: START accepted %0.1f cycles after the assertion, release at %0.1f",
                 $time, (u_axil.write_accept_time - core_assert_time) / period_ns,
-@@ -397,6 +508,72 @@
+@@ -397,6 +513,72 @@
          wait_init();
        end
      end
 +
-+    $display("[%0t] core reset: a quiet wait cut short by a second core reset sets no AFE_READY", $time);
++    $display("[%0t] core reset: a quiet wait cut short by a core reset sets no AFE_READY", $time);
 +    wait_ready();
 +    start_ready_watch("core reset: AFE_READY written 1");
 +    u_afe.stray_gap = 12;
@@ -522,7 +562,7 @@ diff -ru a/tb/tb_fpr_engine_tests.svh b/tb/tb_fpr_engine_tests.svh
      wait_idle();
      u_sb.final_check();
    endtask
-@@ -408,7 +585,7 @@
+@@ -408,7 +590,7 @@
      setup();
      scan_config(2, 0, 1);
      reg_write(SETTLE, (32'd8 << 16) | 32'd16);
@@ -531,7 +571,7 @@ diff -ru a/tb/tb_fpr_engine_tests.svh b/tb/tb_fpr_engine_tests.svh
      reg_write(GATE_OFF_INTERVAL, 32'd20);
      for (int tap = 0; tap < u_sb.taps; tap++)
        reg_write(WEIGHT_INIT + 12'(4 * tap), 32'(tap * 37 + 5));
-@@ -420,11 +597,15 @@
+@@ -420,11 +602,15 @@
      wait_burst_of_line(12, 20);
      u_afe.extra_beats = 3;
      wait_burst_of_line(20, 20);
@@ -547,7 +587,7 @@ diff -ru a/tb/tb_fpr_engine_tests.svh b/tb/tb_fpr_engine_tests.svh
      reg_check(CTRL, 32'h0, "CTRL");
      reg_check(SCAN_CFG, 32'h220, "SCAN_CFG");
      reg_check(GATE_OFF_INTERVAL, 32'd16, "GATE_OFF_INTERVAL");
-@@ -479,13 +660,19 @@
+@@ -479,13 +665,19 @@
      reg_read(STATUS, data);
      if (data[1] !== 1'b1)
        fail("min resets: no INIT_BUSY after a 4-cycle core reset");
@@ -561,13 +601,13 @@ diff -ru a/tb/tb_fpr_engine_tests.svh b/tb/tb_fpr_engine_tests.svh
 +    check_ready(1'b1, "min resets: after the quiet wait that follows a 4-cycle core reset");
      $display("[%0t] min resets: control reset alone for 4 cycles", $time);
      reset_axil(4);
-     reg_check(ID, ID_VALUE, "ID just after the control reset");
 +    check_ready(1'b0, "min resets: just after a 4-cycle control reset");
+     reg_check(ID, ID_VALUE, "ID just after the control reset");
 +    reg_check(IRQ_ENABLE, 32'h0, "IRQ_ENABLE after a 4-cycle control reset");
      reg_check(SCAN_CFG, 32'h220, "SCAN_CFG");
      check_stopped();
      expect_count("min resets: frames done", u_sb.frames_done, 1);
-@@ -546,6 +733,48 @@
+@@ -546,6 +738,48 @@
                   both ? "both" : "core", offset);
        end
  
@@ -609,14 +649,14 @@ diff -ru a/tb/tb_fpr_engine_tests.svh b/tb/tb_fpr_engine_tests.svh
 +        core_cycles(8);
 +      end
 +      if (!(seen_reset && seen_held && seen_first))
-+        fail("min resets: STATUS not read during a core reset, at its release and in the first cycle after it");
++        fail("min resets: STATUS not read in a core reset, at its release and in the cycle after");
 +    end
 +    wait_init();
 +
      // Resets reach each domain directly in test mode
      $display("[%0t] min resets: both resets alone in test mode", $time);
      test_mode = 1'b1;
-@@ -560,6 +789,8 @@
+@@ -560,6 +794,8 @@
      reg_read(STATUS, data);
      if (data[1] !== 1'b1)
        fail("min resets: no INIT_BUSY after a core reset in test mode");
@@ -625,18 +665,18 @@ diff -ru a/tb/tb_fpr_engine_tests.svh b/tb/tb_fpr_engine_tests.svh
      reg_check(DROP_COUNT, 32'h0, "DROP_COUNT after a core reset in test mode");
      wait_init();
      test_mode = 1'b0;
-@@ -572,7 +803,9 @@
+@@ -572,7 +808,9 @@
      logic [31:0] data;
      logic [31:0] previous;
      power_up(8);
 -    $display("[%0t] config: reset values", $time);
-+    $display("[%0t] config: reset values, the revision 1.3 bits first, in the quiet wait after the reset", $time);
++    $display("[%0t] config: reset values, revision 1.3's first, in the quiet wait", $time);
 +    reg_check(STATUS_IRQ, 32'h0, "STATUS_IRQ");
 +    check_quiet_wait(1'b1, "config: in the quiet wait after the reset");
      reg_check(ID, ID_VALUE, "ID");
      reg_check(CTRL, 32'h0, "CTRL");
      reg_check(COMMAND, 32'h0, "COMMAND");
-@@ -584,7 +817,8 @@
+@@ -584,7 +822,8 @@
      reg_check(ADAPT, 32'h20A, "ADAPT");
      reg_check(REF_THRESHOLD, 32'd64, "REF_THRESHOLD");
      reg_check(IRQ_ENABLE, 32'h0, "IRQ_ENABLE");
@@ -646,7 +686,7 @@ diff -ru a/tb/tb_fpr_engine_tests.svh b/tb/tb_fpr_engine_tests.svh
      wait_init();
      reg_check(STATUS, 32'h0, "STATUS");
      check_counters();
-@@ -598,7 +832,7 @@
+@@ -598,7 +837,7 @@
        logic [11:0] addresses[9] = '{CTRL, SCAN_CFG, GATE_OFF_INTERVAL, SETTLE, BURST_TIMEOUT,
                                      AFE_QUIET, ADAPT, REF_THRESHOLD, IRQ_ENABLE};
        logic [31:0] masks[9] = '{32'h3, 32'h333, 32'h3FF, 32'hFFFF_FFFF, 32'hFFFF, 32'hFF,
@@ -655,11 +695,11 @@ diff -ru a/tb/tb_fpr_engine_tests.svh b/tb/tb_fpr_engine_tests.svh
        for (int index = 0; index < 9; index++) begin
          logic [31:0] expected = '0;
          u_axil.write(addresses[index], 32'h0);
-@@ -731,6 +965,22 @@
+@@ -731,6 +970,22 @@
      check_irq();
      if (irq !== 1'b0)
        fail("config: irq still high with STATUS_IRQ cleared");
-+    $display("[%0t] config: AFE_READY to irq through IRQ_ENABLE bit 5, and cleared by writing 1", $time);
++    $display("[%0t] config: AFE_READY to irq through IRQ_ENABLE bit 5, cleared by writing 1", $time);
 +    check_ready(1'b1, "config: after writing 1 to the other bits");
 +    reg_write(IRQ_ENABLE, 32'(IRQ_AFE_READY));
 +    check_irq();
