@@ -468,8 +468,8 @@ flow_ci: place
 	$(OPENROAD) scripts/cell_count.tcl
 	$(OPENROAD) -db $(BUILD_DIR)/6_place.odb scripts/check_floorplan.tcl
 
-# Check the patched testbench on the patched RTL of the metal change
-metal_function: metal_sources
+# Check the patched testbench on the patched RTL of the metal change, whose configuration names the updated kit
+metal_function: metal_sources kit
 	signoff run signoff/fpr_engine_metal.toml -j $(NUM_CORES) --only design,bench --out build/signoff/metal_function
 
 # Run every check of a landing
