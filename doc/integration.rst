@@ -464,6 +464,8 @@ A sixth database, the metal-change database (``make metal_eco``, ``build/metal/`
 #. ``make views`` writes both new databases' views with the updated kit (``build/spare/views/`` and ``build/metal/views/``). The metal database has its own scan chain description, ``build/metal/scan_chains.txt``, because each used flop joins a chain.
 #. ``make signoff_metal checks_metal metal_targets`` judge it against the spare base.
 
+On the metal database, AFE_READY is set by the quiet wait that follows every power-up and core reset, about AFE_QUIET + 3 core cycles after the reset ends. Software that enables IRQ_ENABLE bit 5 at boot therefore sees an interrupt then. Clear AFE_READY before you enable it.
+
 Hand-off views
 --------------
 

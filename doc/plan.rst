@@ -514,7 +514,7 @@ The groups follow the logic's density, and are denser where the control logic si
 
 The stage removes the fill and packs each group's cells, one at a time and nearest first, into the free row sites round its centre, with the ties spread among them. Where the rows round the centre are nearly full, the free sites are gaps of one or two sites and a group would spread over 80 um, which puts pins beyond a tie's 50 um. The group then moves to the first point on a ring of trial points up to 100 um away in x and y where its cells stay within 30 um of the point, or to the most compact one. The detailed placer then checks the new cells with every released cell locked, and the stage stops if a released cell has moved. Only the new tie nets are routed, antennas are repaired, the fill is put back and the GDS is written.
 
-On the rebuilt-tree database of the release this gives 660 spare cells (1.96% of the 33,594 placed cells) and 220 ties. 1,408 pins are tied, the farthest 47.9 um from its tie. Every logic cell lies within 236.4 um of a group's placed centre, and half of them within 94 um. The own check ``scripts/spare_reach.tcl`` measures, on the final database, the distance from every placed logic cell to the centre of the nearest group's placed cells, and fails above 240 um. It also fails on a group of the stage's list (``build/spare/spare_groups.tsv``) that is missing or stands more than 30 um from its recorded centre, on a group that lacks a kind of the mix, on a spare without dont_touch, on a spare input that floats or is not tied low, and on a spare output with a net. On the metal database, a used spare's inputs may take logic, but none may float.
+On the rebuilt-tree database of release 1.2.1 this gives 660 spare cells (1.96% of the 33,594 placed cells) and 220 ties. 1,408 pins are tied, the farthest 48.4 um from its tie. Every logic cell lies within 236.2 um of a group's placed centre, and half of them within 94 um. The own check ``scripts/spare_reach.tcl`` measures, on the final database, the distance from every placed logic cell to the centre of the nearest group's placed cells, and fails above 240 um. It also fails on a group of the stage's list (``build/spare/spare_groups.tsv``) that is missing or stands more than 30 um from its recorded centre, on a group that lacks a kind of the mix, on a spare without dont_touch, on a spare input that floats or is not tied low, and on a spare output with a net. On the metal database, a used spare's inputs may take logic, but none may float.
 
 The spare base is held to the same run's rebuilt-tree database, with allowances for the tie wire that it adds beside the clock and signal nets. The area recovery measured that cost (run record r15). Its changed tie nets raised the extracted wire capacitance at the slow corner by 1.7 pF, and the total power at the workload by 10 uW, of which 6 uW on the clock network, while setup and hold moved by -3 to +4 ps. That is 5.9 uW of total and 3.5 uW of clock power for each pF of added wire. The tie nets do not switch, so the power comes from their neighbours' coupling and from the nets that the router moved. The spare ties' spanning trees on the placed base are 5,754 um long. Routed at about 1.2 times that and at the block's 0.205 fF per um at the slow corner, they add about 1.4 pF, which gives about 8 uW of total and 5 uW of clock power. The allowances are about four times that, 0.03 mW for the total and 0.02 mW for the clock network, because the ratio comes from another change and the router also moves neighbouring nets round the new cells. Both are tighter than the 0.10 and 0.06 mW that the release allows. The spares' leakage (about 3 nW a group at the typical corner) is negligible. Each of sign-off's slacks may fall by at most 6 ps, the area recovery's 3 ps for a like capacitance plus the few ps by which rebuilds from equal databases differ, and the hold buffers must be exactly those of the rebuilt-tree database.
 

@@ -75,19 +75,55 @@ The metal change's testbench (``eco/metal/tb.patch``, applied by make to a copy)
    * - Run
      - Revision 1.3 checks
    * - ``test=afe_errors``
-     - AFE_READY at the end of the wait after a timeout, set at the second or third core edge after the wait ends, and ``irq`` with only bit 5 enabled from the third core cycle after that edge; the write-1 clear; QUIET_WAIT during and after the wait
+     - AFE_READY set by the power-up wait, and ``irq`` with only bit 5 enabled; the write-1 clear; after the timeout at line 6, QUIET_WAIT 1 and AFE_READY 0 during the wait, ``irq`` rising exactly one control cycle after the edge that sets the bit, then QUIET_WAIT 0 and AFE_READY 1; the same after the late beats that follow the line-10 timeout
    * - ``test=core_reset``
-     - AFE_READY at the end of the wait after a core reset; the core reset leaves AFE_READY and IRQ_ENABLE bit 5, so ``irq`` stays high through it; STATUS reads 0 during the reset, QUIET_WAIT too; a write of 1 to AFE_READY in each cycle from two control cycles before its event to two after, the event winning in its own cycle; a wait that a second reset cuts short sets no event
+     - a core reset in mid-traffic with AFE_READY set and enabled, ``irq`` staying high through it; the first STATUS read after it (INIT_BUSY and QUIET_WAIT), AFE_READY still 1 and IRQ_ENABLE still 0x20; STATUS exactly 0 during the 16-cycle resets; a wait that a second core reset cuts short setting nothing; a write of 1 to AFE_READY taking effect from two control cycles before its event to two after, each of the five cases seen, the event winning in its own cycle
    * - ``test=axil_reset``
-     - the control reset clears AFE_READY and IRQ_ENABLE bit 5, and ``irq`` falls
+     - IRQ_ENABLE 0x3F and AFE_READY set before a control reset in mid-traffic, both 0 right after it and ``irq`` low
    * - ``test=min_resets``
-     - STATUS read in every cycle from the assertion of a 4-cycle core reset to the cycles after its release, in both phases of the control clock, and QUIET_WAIT after a core reset in test mode
+     - QUIET_WAIT after a 4-cycle core reset and after a core reset in test mode; STATUS_IRQ as the first access after a 4-cycle control reset (AFE_READY 0) and IRQ_ENABLE 0; twelve STATUS reads from the assertion of a 4-cycle core reset to after its release, in both phases of the control clock, with 0 during the reset and at the two synchronizer edges and 1 from the first cycle after, each case seen
    * - ``test=config``
-     - IRQ_ENABLE bit 5 to ``irq``: high with AFE_READY set and enabled, low with bit 5 clear, low again once AFE_READY is cleared
-   * - the other runs
-     - STATUS and STATUS_IRQ reads, and the expected STATUS_IRQ values with AFE_READY
+     - STATUS_IRQ 0 and QUIET_WAIT 1 as the first reads, during the power-up wait, and STATUS_IRQ 0x20 after it; the IRQ_ENABLE field mask 0x3F; a write of 0x1F leaving AFE_READY set; ``irq`` high with bit 5 enabled and low with it disabled; a write of 1 to AFE_READY clearing it and dropping ``irq``
+   * - ``test=model_vectors``
+     - AFE_READY from the bench's own quiet-wait model, since the model's scenario holds only the bits before revision 1.3
+   * - every run
+     - QUIET_WAIT in every STATUS read, against the scoreboard's quiet wait in the cycle of the read address handshake, and AFE_READY in every expected STATUS_IRQ value
 
-On the unpatched RTL every one of the twelve runs fails (for example ``ERROR core reset: after the quiet wait that follows the power-up reset: STATUS_IRQ reads 0x00000000, AFE_READY expected 1``). The case of a core reset asserted after a wait has ended, but before the control edge that sets AFE_READY, has no check of its own.
+The reference model needs no change. It has no quiet wait, and its vectors are shared with the databases where bit 5 reads 0.
+
+The interface leaves two points of the frozen AFE port open, which the new bits make visible. The RTL closes a burst in the 1,025th cycle after the ``afe_convert`` cycle when BURST_TIMEOUT is 1024, one cycle after a literal reading of the interface, and it counts a wait's quiet cycles from the cycle after the timeout. The testbench accepts either timeout cycle, leaves those two cycles unjudged, and allows a window of two cycles for the end of a wait after a timeout. The case of a core reset asserted after a wait has ended, but before the control edge that sets AFE_READY, has no check.
+
+The new checks were seen to fail on the unpatched RTL, where every one of the twelve runs fails (for example ``ERROR core reset: after the quiet wait that follows the power-up reset: STATUS_IRQ reads 0x00000000, AFE_READY expected 1``), and on deliberate faults in scratch copies of the patched RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Runs that fail
+     - First message
+   * - A write of 1 does not clear bit 5
+     - afe_errors, core_reset, config
+     - ``AFE_READY written 1: STATUS_IRQ reads 0x00000020, AFE_READY expected 0``
+   * - QUIET_WAIT not gated by the core reset
+     - core_reset, min_resets
+     - ``register STATUS reads 0x00000010 ..., QUIET_WAIT expected 0``
+   * - The clear wins over an event in its cycle
+     - core_reset
+     - ``AFE_READY write 0 control cycles from its event: ... AFE_READY expected 1``
+   * - IRQ_ENABLE bit 5 left out of ``irq``
+     - afe_errors, core_reset, config
+     - ``irq is 0 with STATUS_IRQ 0x20 and IRQ_ENABLE 0x20``
+   * - The event held one cycle, one cycle late
+     - 9 runs
+     - ``STATUS_IRQ reads 0x11, expected 0x31``
+   * - An event on both edges of the wait
+     - afe_errors
+     - ``in the quiet wait after a timeout: ... AFE_READY expected 0``
+   * - The event one core cycle late
+     - afe_errors, core_reset
+     - ``irq still low in core cycle 82661, expected high from core cycle 82660``
+
+On the patched RTL, the twelve runs take 6.44 s together against 6.42 s before, and the mutants check catches 29 of 30 and 18 of 20 in control logic, with the three survivors of the section above. Line and branch coverage stay at 99.6% and 98.6%.
 
 Project scripts
 ---------------

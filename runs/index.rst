@@ -286,3 +286,23 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 0
      - 558,676 frozen, 576,872 ECO, 543,903 area, 512,936 tree
      - 37,187 frozen, 38,320 ECO, 33,778 area, 33,594 tree
+   * - :doc:`r23_spare_base` (spare-cell base: tie sharing, wiring that the spares disturb)
+     - 7e1cc26 to 0b68537, working build
+     - whole sign-off of the spare base
+     - +0.561 packing alone, +0.579 with the keep-out
+     - 0
+     - +0.055 packing alone, +0.062 with the keep-out
+     - 0
+     - 0
+     - 525,071 spare
+     - 34,474 spare
+   * - :doc:`r24_metal_change` (metal-only change of revision 1.3 on the spare base)
+     - 9da94be to 0b68537, working build
+     - whole sign-off of the metal change
+     - +0.580 metal
+     - 0
+     - -0.172 first mapping (stage's worst paths), +0.055 metal
+     - 0
+     - 0
+     - 525,071 metal
+     - 34,474 metal

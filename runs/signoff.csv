@@ -59,6 +59,21 @@ fpr_engine_eco,setup_slack_ns,0.160354
 fpr_engine_eco,synth_cells,28467
 fpr_engine_eco,timed_endpoints,15502
 fpr_engine_eco,wire_length_um,2.01124e+06
+fpr_engine_metal,bench_row_cycles,524
+fpr_engine_metal,bench_settle_ext_cycles,10
+fpr_engine_metal,cell_area_um2,525071
+fpr_engine_metal,core_area_um2,2.92185e+06
+fpr_engine_metal,die_area_um2,2.99799e+06
+fpr_engine_metal,excepted_endpoints,1452
+fpr_engine_metal,exceptions,8
+fpr_engine_metal,hold_slack_ns,0.054908
+fpr_engine_metal,max_delays_ns,66.04
+fpr_engine_metal,period_ns,8.68
+fpr_engine_metal,power_mw,15.1922
+fpr_engine_metal,setup_slack_ns,0.579476
+fpr_engine_metal,synth_cells,28524
+fpr_engine_metal,timed_endpoints,15532
+fpr_engine_metal,wire_length_um,2.00931e+06
 fpr_engine_spare,bench_row_cycles,524
 fpr_engine_spare,bench_settle_ext_cycles,10
 fpr_engine_spare,cell_area_um2,525071
