@@ -288,12 +288,13 @@ clock_report:
 	done
 
 # Draw every layout for the run records, the rebuilt-tree database as the main picture
-layout_image: final eco_final area_final clock_final
+layout_image: final eco_final area_final clock_final metal_final
 	@mkdir -p runs
 	klayout -zz -r flow/layout_image.py -rd in_gds=$(BUILD_DIR)/final.gds -rd out_png=runs/layout_frozen.png
 	klayout -zz -r flow/layout_image.py -rd in_gds=$(ECO_DIR)/final.gds -rd out_png=runs/layout_eco.png
 	klayout -zz -r flow/layout_image.py -rd in_gds=$(AREA_DIR)/final.gds -rd out_png=runs/layout_area.png
 	klayout -zz -r flow/layout_image.py -rd in_gds=$(CLOCK_DIR)/final.gds -rd out_png=runs/layout.png
+	klayout -zz -r flow/layout_image.py -rd in_gds=$(METAL_DIR)/final.gds -rd out_png=runs/layout_metal.png
 
 # Measure the routed wire of the tie nets before and after the area recovery
 tie_wire: eco_final area_final

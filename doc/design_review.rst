@@ -116,7 +116,7 @@ The spare plan, the register file's revision 1.3 and the metal-change flow (spec
      - ``layers`` in the metal configuration's [frozen] table names a layer that the change routes, such as Metal2. The change's first new wire then fails the frozen check.
      - serious
      - ``layers`` names only ``TopVia1`` and ``TopMetal1``. Signals route on Metal2 to Metal5 with pin access on Metal1.
-     - sign-off of the metal database (frozen, ``base_layers`` and ``layers``)
+     - sign-off of the metal database (frozen, ``base_layers`` and ``layers``), and a copy that names Metal2 seen to fail it with 208 changes (run record r24)
    * - DR19
      - ``design`` is set in the shared settings file, which every configuration includes, so the metal configuration cannot name the patched design description.
      - serious
@@ -126,7 +126,7 @@ The spare plan, the register file's revision 1.3 and the metal-change flow (spec
      - A long new net of the metal change breaks the antenna rule, and a metal-only change can add no diode.
      - serious
      - Every group holds an ``sg13g2_antennanp`` with its pin open, and every logic cell lies within 230 um of one. The metal stage gives a net that ``check_antennas`` flags the nearest unused spare diode and routes again, up to three times.
-     - the metal stage's antenna check, sign-off's antenna check
+     - the metal stage's antenna check and sign-off's antenna check, both clean on the metal database; no new net broke the rule, so the diode step has not run
    * - DR21
      - A tie whose every load the change took holds no load, and ``tie_rule`` fails it.
      - moderate

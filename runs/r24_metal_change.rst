@@ -64,7 +64,14 @@ Sign-off's figures of the spare base (run record r23) and of the metal database,
 
 Sign-off's frozen check passes on ``ports``, ``pins``, ``pin_order``, ``outline`` and ``base_layers``, with ``TopVia1`` and ``TopMetal1`` unchanged. Its figures count 5 cells removed and 209 nets rerouted, where ``eco/changes.py`` finds none removed and 205 routes changed besides the 5 emptied tie nets, which the stage removes. How sign-off counts the 5 was not looked into. The own checks (``make checks_metal``: banned cells, cell count, ``tie_rule`` with the 5 listed ties, ``spare_reach`` with 31 spares in use, hold area, floorplan, pin table, clock tree with the macro leads at 0.465 to 0.602 ns, scan flush through the metal database's own chains, worst paths) all passed.
 
+Held layers
+-----------
+
+A scratch copy of the metal configuration whose ``layers`` names Metal2 as well fails the frozen check on the same database (``signoff run ... --only frozen``): ``fail layer/Metal2: 208 changes: axil_reset_n (Via2_YX new at 1044.48 1323), clknet_0_axil_clk_regs (Via1_YY new at 1154.88 1299.48), clknet_0_core_clk ...``. The change's wiring and the router's moves of neighbouring nets, clock trunks among them, lie on Metal1 to Metal5, so ``layers`` names only ``TopVia1`` and ``TopMetal1``.
+
 Not checked
 -----------
+
+No new net broke the antenna rule, so the stage's step that gives such a net a spare group's diode did not run, and its reading of the antenna report is untested.
 
 The metal change was built on the working build's spare base, not in a clean run of ``make signoff``. The spare flops that the change uses are stitched into chains 4, 6 and 7, and the scan flush passes through the metal database's own chain description. No deliberate fault was planted in the mapped netlist to show that the equivalence check catches it.

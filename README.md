@@ -13,7 +13,7 @@ Releases 1.0 (commit bd65375, run record r14) and 1.1 (commit 2e8ac18, run recor
 - The **spare-cell base** (`build/spare/final.odb`) adds 44 spare groups to the rebuilt-tree database, for functional fixes in the metal layers alone (specification, section Spare cells): 660 spare cells (two-input gates, inverters, a mux, an AOI and an OAI, drive-2 buffers, scan flops with reset and an antenna diode in every group) and 220 ties, in free row sites clear of other nets' routed Metal1 and Via1, with every input tied low and every output open. No released cell moves, and only the tie nets are new wiring.
 - The **metal-change database** (`build/metal/final.odb`) carries revision 1.3 of the register file (interface, section Revision 1.3: STATUS.QUIET_WAIT and STATUS_IRQ.AFE_READY) on the spare base, mapped onto 31 spares and routed on Metal1 to Metal5 alone, with every cell, fill cell and TopMetal shape of the base kept. The RTL and testbench changes are patches in `eco/metal/` that make applies to copies.
 
-The layout of the rebuilt-tree database (the other three are `runs/layout_area.png`, `runs/layout_eco.png` and `runs/layout_frozen.png`):
+The layout of the rebuilt-tree database (the others are `runs/layout_area.png`, `runs/layout_eco.png`, `runs/layout_frozen.png` and, for the metal change in the working build, `runs/layout_metal.png`, in which the spare cells are too small to see):
 
 ![Layout of the rebuilt-tree database](runs/layout.png)
 
