@@ -50,6 +50,11 @@ Two fixes were tried:
 
 Sign-off asked for one exception. Its frozen check counted the 88 spare flops as added registers of the clock tree and the logic (``fail clock_tree: 88 changes: spare_g00_flop_0 (added)``), so ``spare_g*_flop_*`` is listed under ``except`` with the reason that they are held in reset with every input tied and the output open.
 
+Repeat
+------
+
+The stage of commit 7d40674 was run a second time from a scratch folder on the same rebuilt-tree database, at 8 threads. Its final DEF, and its list of spare places, are byte-identical to those of the signed-off run.
+
 Not checked
 -----------
 

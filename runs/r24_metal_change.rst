@@ -69,6 +69,11 @@ Held layers
 
 A scratch copy of the metal configuration whose ``layers`` names Metal2 as well fails the frozen check on the same database (``signoff run ... --only frozen``): ``fail layer/Metal2: 208 changes: axil_reset_n (Via2_YX new at 1044.48 1323), clknet_0_axil_clk_regs (Via1_YY new at 1154.88 1299.48), clknet_0_core_clk ...``. The change's wiring and the router's moves of neighbouring nets, clock trunks among them, lie on Metal1 to Metal5, so ``layers`` names only ``TopVia1`` and ``TopMetal1``.
 
+Repeat
+------
+
+The mapper and the routing stage of commit 7d40674 were run a second time from a scratch folder, on the spare base of r23's repeat. Its connection changes, its changed-instance report and its final DEF are byte-identical to those of the signed-off run.
+
 Not checked
 -----------
 
