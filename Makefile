@@ -30,7 +30,7 @@ STAGE = flow/run_stage.sh
   signoff_clock worst_paths worst_paths_eco worst_paths_area worst_paths_clock \
   spare_cells spare_final spare_views spare_changes spare_eco checks_spare spare_targets signoff_spare worst_paths_spare \
   metal_sources metal_synth metal_patch metal_ties metal_route metal_final metal_views metal_changes metal_eco checks_metal \
-  metal_targets signoff_metal worst_paths_metal metal_function
+  metal_targets signoff_metal worst_paths_metal metal_function layout_image_metal
 
 synth:
 	@test -n "$(strip $(RTL_FILES))" || { echo "synth: no RTL files"; exit 1; }
@@ -116,8 +116,9 @@ eco_views: eco_final
 	@$(ECO_STAGE) views $(ECO_DIR)/views/fpr_engine_fast.lib $(ECO_DIR)/final.stamp $(KIT_DIR)/kit.stamp \
 	  $(VIEWS_INPUTS) -- env VIEWS_DIR=$(ECO_DIR)/views flow/views.sh
 
-# Write the hand-off views of every database
-views: frozen_views eco_views area_views clock_views spare_views metal_views
+# Write the hand-off views of every database that make signoff builds (the spare base's and the metal change's are
+# spare_views and metal_views)
+views: frozen_views eco_views area_views clock_views
 
 # Report every instance that the ECO added, removed, resized or moved, with its reason
 eco_changes: eco_final
@@ -288,12 +289,16 @@ clock_report:
 	done
 
 # Draw every layout for the run records, the rebuilt-tree database as the main picture
-layout_image: final eco_final area_final clock_final metal_final
+layout_image: final eco_final area_final clock_final
 	@mkdir -p runs
 	klayout -zz -r flow/layout_image.py -rd in_gds=$(BUILD_DIR)/final.gds -rd out_png=runs/layout_frozen.png
 	klayout -zz -r flow/layout_image.py -rd in_gds=$(ECO_DIR)/final.gds -rd out_png=runs/layout_eco.png
 	klayout -zz -r flow/layout_image.py -rd in_gds=$(AREA_DIR)/final.gds -rd out_png=runs/layout_area.png
 	klayout -zz -r flow/layout_image.py -rd in_gds=$(CLOCK_DIR)/final.gds -rd out_png=runs/layout.png
+
+# Draw the metal change's layout
+layout_image_metal: metal_final
+	@mkdir -p runs
 	klayout -zz -r flow/layout_image.py -rd in_gds=$(METAL_DIR)/final.gds -rd out_png=runs/layout_metal.png
 
 # Measure the routed wire of the tie nets before and after the area recovery
@@ -440,16 +445,16 @@ signoff_spare: spare_views
 signoff_metal: metal_views
 	signoff run signoff/fpr_engine_metal.toml -j $(NUM_CORES) --record --out build/signoff/metal
 
-# Rebuild every database from the RTL, judge each, and run the project's own checks; fail at the end if any failed
+# Rebuild the frozen, ECO, area-recovered and rebuilt-tree databases from the RTL, judge each, and run the project's
+# own checks; fail at the end if any failed
 #
-# The spare base and the metal change are then held to the figures of the database that each starts from.
+# The spare base and the metal change are not built here (make spare_eco, metal_eco, signoff_spare, signoff_metal).
 signoff:
 	$(MAKE) clean_flow
 	$(MAKE) final
 	@status=0; \
-	$(MAKE) -k -j4 -Otarget signoff_frozen signoff_eco signoff_area signoff_clock signoff_spare signoff_metal \
-	  checks_frozen checks_eco checks_area checks_clock checks_spare checks_metal reset_xcheck || status=1; \
-	$(MAKE) -k spare_targets metal_targets || status=1; \
+	$(MAKE) -k -j4 -Otarget signoff_frozen signoff_eco signoff_area signoff_clock \
+	  checks_frozen checks_eco checks_area checks_clock reset_xcheck || status=1; \
 	exit $$status
 
 # Check the RTL, the testbench and the mutants

@@ -81,6 +81,13 @@ set_output_delay {*}$axil_outside -min 0.0 [get_ports {scan_out[7]}]
 
 # Both resets are asserted asynchronously and released through a synchronizer, so each is bounded to one period of its
 # clock and has no hold check. In shift mode the same bound covers the bypass to every register.
+#
+# In functional mode each port reaches only its own synchronizer's asynchronous pins. The control reset's synchronized
+# net then reaches core_clk logic only at the first stage of the sequencer's two-stage core_clk synchronizer
+# (control_sync): its assertion, which arrives through the synchronizer's asynchronous clear, is not timed there, and its
+# release is timed as an axil_clk to core_clk path. The registers that the core reads are cleared by a register of the
+# control domain that samples the synchronizer's output, so that clear is timed like any other register-to-register
+# path, recovery and removal included.
 set_max_delay -ignore_clock_latency [get_property [get_clocks $core_clock] period] -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency [get_property [get_clocks $axil_clock] period] -from [get_ports axil_rst_n]

@@ -55,11 +55,13 @@ for {set chain 0} {$chain < 7} {incr chain} {
 }
 lappend chains [serpentine [dict get $domains axil_clk]]
 
-# Keep every reset synchronizer stage off the end of a chain, where a first stage would drive the port directly
+# Keep every reset synchronizer stage off the end of a chain, where a first stage would drive the port directly. The
+# sequencer's control-reset synchronizer takes the reset as data, so it is found by name.
 set raw_resets [lmap port {core_rst_n axil_rst_n} {[$block findBTerm $port] getNet}]
 proc on_raw_reset {inst} {
   global raw_resets
-  return [expr {[[$inst findITerm RESET_B] getNet] in $raw_resets}]
+  return [expr {[[$inst findITerm RESET_B] getNet] in $raw_resets
+                || [string match "*control_sync*" [$inst getName]] || [string match "*control_run*" [$inst getName]]}]
 }
 set chains [lmap members $chains {
   set position [expr {[llength $members] - 1}]

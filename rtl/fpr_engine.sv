@@ -64,10 +64,13 @@ module fpr_engine #(
 
   logic                      core_reset_n;
 
-  // The sequencer reads the control reset as a level to hold off commands
+  // The sequencer follows the control reset through a core_clk synchronizer,
+  // and the register file clears the registers that the core reads only
+  // after the reset has passed it
   // verilator lint_off SYNCASYNCNET
   logic                      axil_reset_n;
   // verilator lint_on SYNCASYNCNET
+  logic                      control_run;
 
   // Register file outputs
   logic                      reg_adapt_en;
@@ -171,7 +174,9 @@ module fpr_engine #(
   ) u_register_file (
     .axil_clk              (axil_clk),
     .axil_rst_n            (axil_reset_n),
+    .test_mode             (test_mode),
     .scan_en               (scan_en),
+    .control_run           (control_run),
     .s_axil_awvalid        (s_axil_awvalid),
     .s_axil_awready        (s_axil_awready),
     .s_axil_awaddr         (s_axil_awaddr),
@@ -222,6 +227,7 @@ module fpr_engine #(
     .rst_n                 (core_reset_n),
     .axil_rst_n            (axil_reset_n),
     .scan_en               (scan_en),
+    .control_run           (control_run),
     .reg_adapt_en          (reg_adapt_en),
     .reg_ext_en            (reg_ext_en),
     .reg_group_log2        (reg_group_log2),

@@ -5,7 +5,9 @@ module register_file #(
 ) (
   input  logic                      axil_clk,
   input  logic                      axil_rst_n,
+  input  logic                      test_mode,
   input  logic                      scan_en,
+  input  logic                      control_run,
 
   // AXI4-Lite slave
   input  logic                      s_axil_awvalid,
@@ -69,6 +71,8 @@ module register_file #(
   logic [11:0] write_address;
   logic [31:0] write_mask;
   logic        config_clk;
+  logic        config_hold_n;
+  logic        config_rst_n;
   logic [4:0]  irq_enable;
   logic [4:0]  irq_status;
   logic [4:0]  irq_clear;
@@ -130,6 +134,17 @@ module register_file #(
   assign write_address = aw_address;
   assign write_mask = {{8{w_strobe[3]}}, {8{w_strobe[2]}}, {8{w_strobe[1]}}, {8{w_strobe[0]}}};
 
+  // Clear the registers that the core reads (configuration, initial weights
+  // and command toggles) at the first axil_clk edge after the control reset
+  // has reached the core, and release them one edge after the reset. The
+  // core samples them only at clock edges, so it never sees a half-cleared
+  // value. Test mode passes the reset through, so that scan controls it.
+  always_ff @(posedge axil_clk) begin
+    config_hold_n <= axil_rst_n || control_run;
+  end
+
+  assign config_rst_n = test_mode ? axil_rst_n : config_hold_n;
+
   // Gate the configuration bank, written only by the bus. The clock also runs
   // during reset, so that the reset is applied even without an edge on it.
   clock_gate u_config_gate (
@@ -140,8 +155,8 @@ module register_file #(
   );
 
   // Configuration registers
-  always_ff @(posedge config_clk or negedge axil_rst_n) begin
-    if (!axil_rst_n) begin
+  always_ff @(posedge config_clk or negedge config_rst_n) begin
+    if (!config_rst_n) begin
       cfg_adapt_en          <= 1'b0;
       cfg_ext_en            <= 1'b0;
       cfg_group_log2        <= 2'd0;
@@ -155,7 +170,6 @@ module register_file #(
       cfg_mu                <= 4'd10;
       cfg_base_shift        <= 4'd2;
       cfg_ref_threshold     <= 16'd64;
-      irq_enable            <= 5'd0;
     end else begin
       case (write_address)
         12'h004: begin
@@ -199,21 +213,25 @@ module register_file #(
         12'h028: begin
           cfg_ref_threshold <= (cfg_ref_threshold & ~write_mask[15:0]) | (w_data[15:0] & write_mask[15:0]);
         end
-        12'h080: begin
-          if (w_strobe[0]) begin
-            irq_enable <= w_data[4:0];
-          end
-        end
         default: begin
         end
       endcase
     end
   end
 
+  // Interrupt enables, read by the control domain alone
+  always_ff @(posedge config_clk or negedge axil_rst_n) begin
+    if (!axil_rst_n) begin
+      irq_enable <= 5'd0;
+    end else if (write_address == 12'h080 && w_strobe[0]) begin
+      irq_enable <= w_data[4:0];
+    end
+  end
+
   // Initial weights
   for (genvar tap = 0; tap < FILTER_TAPS; tap++) begin : gen_weight_init
-    always_ff @(posedge config_clk or negedge axil_rst_n) begin
-      if (!axil_rst_n) begin
+    always_ff @(posedge config_clk or negedge config_rst_n) begin
+      if (!config_rst_n) begin
         weight_init[tap*10 +: 10] <= 10'd0;
       end else if (write_address == 12'h040 + 12'(4 * tap)) begin
         weight_init[tap*10 +: 10] <= (weight_init[tap*10 +: 10] & ~write_mask[9:0]) | (w_data[9:0] & write_mask[9:0]);
@@ -222,8 +240,8 @@ module register_file #(
   end
 
   // Command toggles
-  always_ff @(posedge axil_clk or negedge axil_rst_n) begin
-    if (!axil_rst_n) begin
+  always_ff @(posedge axil_clk or negedge config_rst_n) begin
+    if (!config_rst_n) begin
       command_toggle <= 4'd0;
     end else if (write_effect && write_address == 12'h008 && w_strobe[0]) begin
       command_toggle <= command_toggle ^ w_data[3:0];

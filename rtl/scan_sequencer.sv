@@ -5,6 +5,7 @@ module scan_sequencer (
   input  logic        rst_n,
   input  logic        axil_rst_n,
   input  logic        scan_en,
+  output logic        control_run,
 
   // Register file
   input  logic        reg_adapt_en,
@@ -110,6 +111,7 @@ module scan_sequencer (
   logic [3:0]  command_copy;
   logic [3:0]  command_issue;
   logic        command_open;
+  logic        control_sync;
   logic        run_request;
   logic        load_pending;
   logic        in_frame;
@@ -151,7 +153,20 @@ module scan_sequencer (
     end
   end
 
-  assign command_issue = (command_copy ^ command_toggle) & {4{command_open && axil_rst_n}};
+  // Follow the control reset through two stages, so that its assertion
+  // reaches the core at a core_clk edge. The register file clears what the
+  // core reads only after this edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      control_sync <= 1'b0;
+      control_run  <= 1'b0;
+    end else begin
+      control_sync <= axil_rst_n;
+      control_run  <= control_sync;
+    end
+  end
+
+  assign command_issue = (command_copy ^ command_toggle) & {4{command_open && control_run}};
 
   // Follow the registers while idle. A gate-off line left over from a frame
   // still runs from that frame's copy.
@@ -235,7 +250,7 @@ module scan_sequencer (
       if (command_issue[COMMAND_START]) begin
         run_request <= 1'b1;
       end
-      if (command_issue[COMMAND_STOP] || !axil_rst_n) begin
+      if (command_issue[COMMAND_STOP] || !control_run) begin
         run_request <= 1'b0;
       end
 
@@ -259,7 +274,7 @@ module scan_sequencer (
         IDLE: begin
           if (gate_off_pending) begin
             state <= LINE_WAIT;
-          end else if (run_request && map_row_ready) begin
+          end else if (run_request && control_run && map_row_ready) begin
             if (map_row_first) begin
               in_frame    <= 1'b1;
               frame_start <= 1'b1;
@@ -386,7 +401,8 @@ module scan_sequencer (
   // Frame ends
   assign frame_done  = (state == FLUSH) && strobes_done && !frame_aborted;
   assign frame_abort = (state == LINE_WAIT) && !gate_off_pending && misplaced_row;
-  assign row_discard = (state == IDLE) && !gate_off_pending && run_request && map_row_ready && !map_row_first;
+  assign row_discard = (state == IDLE) && !gate_off_pending && run_request && control_run && map_row_ready &&
+                       !map_row_first;
 
   // Settle extension, decision at edge 9 and strobe at edge 10
   always_ff @(posedge clk or negedge rst_n) begin

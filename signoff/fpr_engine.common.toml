@@ -34,7 +34,7 @@ reason = "scan chains are stitched after placement; the RTL ties the scan output
 scheme = "reset"
 from = ["core_rst_n", "axil_rst_n"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through its own two-stage synchronizer"
+reason = "each reset is asserted asynchronously and released through its own two-stage synchronizer; the control reset reaches core_clk logic only through the sequencer's two-stage core_clk synchronizer, and the registers that the core reads clear at an axil_clk edge after it"
 
 # Scan ports, whose budgets the specification leaves to the block
 [[timing.port]]

@@ -1,7 +1,7 @@
 diff -ru a/rtl/fpr_engine.sv b/rtl/fpr_engine.sv
---- a/rtl/fpr_engine.sv	2026-12-27 15:14:29.123522229 +0000
-+++ b/rtl/fpr_engine.sv	2026-12-27 15:14:41.374493169 +0000
-@@ -87,7 +87,7 @@
+--- a/rtl/fpr_engine.sv	2026-12-28 01:17:09.389279278 +0000
++++ b/rtl/fpr_engine.sv	2026-12-28 01:17:09.391467812 +0000
+@@ -90,7 +90,7 @@
    logic [3:0]                command_toggle;
  
    // Status
@@ -10,7 +10,7 @@ diff -ru a/rtl/fpr_engine.sv b/rtl/fpr_engine.sv
    logic [15:0]               frame_count;
    logic [9:0]                line_number;
    logic [15:0]               drop_count;
-@@ -95,7 +95,7 @@
+@@ -98,7 +98,7 @@
    logic [15:0]               ext_count;
    logic [15:0]               map_error_count;
    logic [15:0]               frame_abort_count;
@@ -20,9 +20,9 @@ diff -ru a/rtl/fpr_engine.sv b/rtl/fpr_engine.sv
    // Line context and configuration copy
    logic                      line_convert;
 diff -ru a/rtl/register_file.sv b/rtl/register_file.sv
---- a/rtl/register_file.sv	2026-12-27 15:14:29.123480066 +0000
-+++ b/rtl/register_file.sv	2026-12-27 15:14:41.373994301 +0000
-@@ -45,7 +45,7 @@
+--- a/rtl/register_file.sv	2026-12-28 01:17:09.394402264 +0000
++++ b/rtl/register_file.sv	2026-12-28 01:17:09.397440658 +0000
+@@ -47,7 +47,7 @@
    output logic [3:0]                command_toggle,
  
    // Core status, read directly
@@ -31,7 +31,7 @@ diff -ru a/rtl/register_file.sv b/rtl/register_file.sv
    input  logic [15:0]               frame_count,
    input  logic [9:0]                line_number,
    input  logic [15:0]               drop_count,
-@@ -54,7 +54,7 @@
+@@ -56,7 +56,7 @@
    input  logic [15:0]               map_error_count,
    input  logic [15:0]               frame_abort_count,
    input  logic [FILTER_TAPS*10-1:0] weights,
@@ -40,10 +40,10 @@ diff -ru a/rtl/register_file.sv b/rtl/register_file.sv
  );
  
    localparam logic [31:0] BLOCK_ID = 32'h4650_5231;
-@@ -69,9 +69,9 @@
-   logic [11:0] write_address;
-   logic [31:0] write_mask;
+@@ -73,9 +73,9 @@
    logic        config_clk;
+   logic        config_hold_n;
+   logic        config_rst_n;
 -  logic [4:0]  irq_enable;
 -  logic [4:0]  irq_status;
 -  logic [4:0]  irq_clear;
@@ -53,25 +53,19 @@ diff -ru a/rtl/register_file.sv b/rtl/register_file.sv
    logic [31:0] read_value;
    logic [11:0] read_address;
  
-@@ -155,7 +155,7 @@
-       cfg_mu                <= 4'd10;
-       cfg_base_shift        <= 4'd2;
-       cfg_ref_threshold     <= 16'd64;
--      irq_enable            <= 5'd0;
-+      irq_enable            <= 6'd0;
-     end else begin
-       case (write_address)
-         12'h004: begin
-@@ -201,7 +201,7 @@
-         end
-         12'h080: begin
-           if (w_strobe[0]) begin
--            irq_enable <= w_data[4:0];
-+            irq_enable <= w_data[5:0];
-           end
-         end
-         default: begin
-@@ -231,11 +231,11 @@
+@@ -222,9 +222,9 @@
+   // Interrupt enables, read by the control domain alone
+   always_ff @(posedge config_clk or negedge axil_rst_n) begin
+     if (!axil_rst_n) begin
+-      irq_enable <= 5'd0;
++      irq_enable <= 6'd0;
+     end else if (write_address == 12'h080 && w_strobe[0]) begin
+-      irq_enable <= w_data[4:0];
++      irq_enable <= w_data[5:0];
+     end
+   end
+ 
+@@ -249,11 +249,11 @@
    end
  
    // Sticky status, an event wins over a clear
@@ -85,7 +79,7 @@ diff -ru a/rtl/register_file.sv b/rtl/register_file.sv
        irq        <= 1'b0;
      end else begin
        irq_status <= (irq_status & ~irq_clear) | irq_events;
-@@ -258,9 +258,9 @@
+@@ -276,9 +276,9 @@
        12'h020: read_value = {24'd0, cfg_afe_quiet};
        12'h024: read_value = {20'd0, cfg_base_shift, 4'd0, cfg_mu};
        12'h028: read_value = {16'd0, cfg_ref_threshold};
@@ -99,9 +93,9 @@ diff -ru a/rtl/register_file.sv b/rtl/register_file.sv
        12'h108: read_value = {22'd0, line_number};
        12'h10C: read_value = {16'd0, drop_count};
 diff -ru a/rtl/scan_sequencer.sv b/rtl/scan_sequencer.sv
---- a/rtl/scan_sequencer.sv	2026-12-27 15:14:29.123407818 +0000
-+++ b/rtl/scan_sequencer.sv	2026-12-27 15:14:41.371367020 +0000
-@@ -64,7 +64,7 @@
+--- a/rtl/scan_sequencer.sv	2026-12-28 01:17:09.400318788 +0000
++++ b/rtl/scan_sequencer.sv	2026-12-28 01:17:09.403216211 +0000
+@@ -65,7 +65,7 @@
    input  logic        copy_select,
  
    // Status and counters
@@ -110,7 +104,7 @@ diff -ru a/rtl/scan_sequencer.sv b/rtl/scan_sequencer.sv
    output logic [15:0] frame_count,
    output logic [9:0]  line_number,
    output logic [15:0] drop_count,
-@@ -72,7 +72,7 @@
+@@ -73,7 +73,7 @@
    output logic [15:0] ext_count,
    output logic [15:0] map_error_count,
    output logic [15:0] frame_abort_count,
@@ -119,7 +113,7 @@ diff -ru a/rtl/scan_sequencer.sv b/rtl/scan_sequencer.sv
  );
  
    typedef enum logic [3:0] {
-@@ -97,6 +97,7 @@
+@@ -98,6 +98,7 @@
    localparam int EVENT_TIMEOUT = 2;
    localparam int EVENT_MAP_ERROR = 3;
    localparam int EVENT_EXTEND = 4;
@@ -127,7 +121,7 @@ diff -ru a/rtl/scan_sequencer.sv b/rtl/scan_sequencer.sv
  
    state_t      state;
    logic        copy_enable;
-@@ -133,8 +134,9 @@
+@@ -135,8 +136,9 @@
    logic        frame_done;
    logic        frame_abort;
    logic        row_discard;
@@ -139,7 +133,7 @@ diff -ru a/rtl/scan_sequencer.sv b/rtl/scan_sequencer.sv
  
    // Copy the toggles, issuing nothing while either side is in reset
    always_ff @(posedge clk) begin
-@@ -404,7 +406,7 @@
+@@ -420,7 +422,7 @@
    end
  
    // Status
@@ -148,7 +142,7 @@ diff -ru a/rtl/scan_sequencer.sv b/rtl/scan_sequencer.sv
  
    // Interrupt events, held two cycles for the control clock
    assign events[EVENT_FRAME_DONE] = frame_done;
-@@ -412,12 +414,15 @@
+@@ -428,12 +430,15 @@
    assign events[EVENT_TIMEOUT]    = timeout_event;
    assign events[EVENT_MAP_ERROR]  = map_error_event || row_discard || frame_abort;
    assign events[EVENT_EXTEND]     = decision_extend_q;
