@@ -367,3 +367,5 @@ Both resets are asserted asynchronously and released through a two-stage synchro
 A core reset alone stops the scan at once and returns every core register to its reset value. ``s_map_tready``, ``m_img_tvalid``, ``afe_convert`` and the gate strobes are low during it, and AFE beats are ignored. After it ends the engine initializes for about 1,540 cycles (STATUS.INIT_BUSY): it clears both baseline copies, flushes the gate driver with 768 strobes with ``gate_start`` and the enables low, waits for a quiet AFE port and discards map beats up to the next frame start. Weight adaptation and settle extension stay off until the first refined baseline is applied. The configuration and the control registers keep their values, and the register file keeps answering, with core status and counters reading 0 during the reset. Image rows in the line buffers are lost.
 
 A control reset alone returns the registers to their reset values, clears STATUS_IRQ and drops ``irq``. The AXI4-Lite channels accept nothing during it, and ``s_axil_bvalid`` and ``s_axil_rvalid`` are low. The core finishes the current frame from its copy of the configuration and then stops, as after STOP.
+
+The core sees a control reset through a two-stage ``core_clk`` synchronizer, at the second ``core_clk`` edge after the assertion (the third, where the assertion comes close to an edge). From the edge after that, an idle engine starts no frame and issues no command. A frame that starts up to that edge runs from the configuration written before the reset, because the configuration, WEIGHT_INIT and the command toggles return to their reset values only at the first ``axil_clk`` edge after the core has seen the reset. A LOAD_WEIGHTS that is waiting still loads WEIGHT_INIT as it stands at the next ``afe_convert``.
