@@ -65,7 +65,7 @@ Every port except the clocks is timed against ``core_clk`` unless the table name
      - out
      - 2
      - core
-     - log2 of the burst's samples per column, valid with ``afe_convert``. It changes only within the line that it announces, from the start of that line's gate pulse
+     - log2 of the burst's samples per column, valid with ``afe_convert``. It changes only at the start of the line that it announces: in the cycle before the line's first strobe, or in the first cycle of a gate-off line, S cycles before its ``afe_convert``
    * - ``gate_start``
      - out
      - 1
@@ -136,7 +136,7 @@ An image line runs as follows:
 
 1. The sequencer waits until the line's map row is complete in the map cache, a line-buffer slot is free, the previous line has finished its reference decision and the AFE port is not in its quiet wait.
 2. It gives G strobes on ``gate_shift``, each high for one cycle and followed by one low cycle. ``gate_start`` is high with each strobe of the first image line of a frame and low otherwise.
-3. It raises ``gate_group_en`` for the classes of the G rows now selected (all four at G = 4) for S cycles, or S + E cycles when the line is extended.
+3. In the cycle after the last strobe's low cycle it raises ``gate_group_en`` for the classes of the G rows now selected (all four at G = 4) for S cycles, or S + E cycles when the line is extended.
 4. In the cycle after the enables fall it pulses ``afe_convert`` with ``afe_samples`` = log2 N.
 5. The AFE returns N x 128 beats (see AFE port). The line ends when the last column group has passed the reference decision.
 
@@ -144,7 +144,7 @@ A frame starts when the running engine takes the first row of a frame's map from
 
 After the last image line of a frame the sequencer gives G more strobes with ``gate_start`` and the enables low, using that frame's G, so that no row stays selected when the next frame starts with another G.
 
-A gate-off line opens no row. It gives no strobe, holds the enables low for S cycles and then converts with N = OFF_SAMPLES. Its samples refine the column baselines and produce no image row. A gate-off line follows every GATE_OFF_INTERVAL image lines, counted across frame boundaries, and runs before the next image line, or between frames when it falls after a frame's last line. Such a line may overlap the end-of-frame strobes, which open no row.
+A gate-off line opens no row. It gives no strobe, holds the enables low for S cycles and then converts with N = OFF_SAMPLES. Its samples refine the column baselines and produce no image row. A gate-off line follows every GATE_OFF_INTERVAL image lines, counted across frame boundaries, and runs before the next image line, or between frames when it falls after a frame's last line. The count carries over a change of GATE_OFF_INTERVAL. Where it already reaches the new interval, the gate-off line follows the next image line. An interval of 0 clears the count. Such a line may overlap the end-of-frame strobes, which open no row.
 
 Settle extension
 ~~~~~~~~~~~~~~~~
@@ -154,9 +154,9 @@ Columns 508 to 511 are shielded reference columns. After an image line, each cor
 AFE port
 --------
 
-After ``afe_convert`` with ``afe_samples`` = log2 N, the AFE sends N x 128 beats, with any gaps. Beat k carries columns 4(k div N) to 4(k div N) + 3 of sample k mod N. A beat is dropped and counted in DROP_COUNT, and sets STATUS_IRQ.DROP, when it arrives while no burst is open or beyond N x 128 beats.
+After ``afe_convert`` with ``afe_samples`` = log2 N, the AFE sends N x 128 beats, with any gaps. Beat k carries columns 4(k div N) to 4(k div N) + 3 of sample k mod N. A beat is dropped and counted in DROP_COUNT, and sets STATUS_IRQ.DROP, when it arrives while no burst is open or beyond N x 128 beats. A beat in the cycle of ``afe_convert`` is dropped, since the burst opens in the next cycle.
 
-A burst that is not complete BURST_TIMEOUT cycles after ``afe_convert`` is closed, and a beat in that cycle is dropped. Every column group that has not received all its samples is output as zero pixels, the row is flagged on the image stream, TIMEOUT_COUNT is incremented and STATUS_IRQ.TIMEOUT is set. After a timeout, and after a core reset, ``afe_convert`` is held off and every beat is dropped and counted until ``afe_valid`` has been low for AFE_QUIET consecutive cycles. A beat during that wait restarts it. AFE_QUIET must therefore be longer than the longest gap that the AFE can leave inside a burst, or the late beats of a stalled burst can land in the next one.
+A burst that is not complete BURST_TIMEOUT + 1 cycles after ``afe_convert`` is closed, and a beat in that cycle is dropped. Every column group that has not received all its samples is output as zero pixels, the row is flagged on the image stream, TIMEOUT_COUNT is incremented and STATUS_IRQ.TIMEOUT is set. After a timeout, and after a core reset, ``afe_convert`` is held off and every beat is dropped and counted until ``afe_valid`` has been low for AFE_QUIET consecutive cycles. The wait counts from the cycle after the one in which the burst closes. After a core reset it counts from the second cycle after the one in which ``core_rst_n`` rises. A beat during that wait restarts it. AFE_QUIET must therefore be longer than the longest gap that the AFE can leave inside a burst, or the late beats of a stalled burst can land in the next one.
 
 Map stream
 ----------
@@ -170,7 +170,7 @@ The map cache holds four rows. ``s_map_tready`` is low while the core is in rese
 
 On a map error the partial row and the offending beat are discarded, MAP_ERROR_COUNT is incremented, STATUS_IRQ.MAP_ERROR is set and the cache discards beats until the next beat with ``s_map_tuser``. After a core reset it discards beats in the same way until the first beat with ``s_map_tuser``, so the engine always starts on the first beat of a frame's map, whatever the memory system was sending when the reset came.
 
-The sequencer also checks each row's place. A frame starts only on a row that began with ``s_map_tuser``, and rows without it at a frame start are discarded and counted as map errors. A row that began with ``s_map_tuser`` where an image line expects a later row of the frame ends the frame at once: the gate driver is flushed, FRAME_ABORT_COUNT is incremented, STATUS_IRQ.MAP_ERROR is set and the row starts the next frame. An aborted frame does not count in FRAME_COUNT and does not set STATUS_IRQ.FRAME_DONE.
+The sequencer also checks each row's place. A frame starts only on a row that began with ``s_map_tuser``, and rows without it at a frame start are discarded, counted in MAP_ERROR_COUNT and set STATUS_IRQ.MAP_ERROR. A row that began with ``s_map_tuser`` where an image line expects a later row of the frame ends the frame at once: the gate driver is flushed, FRAME_ABORT_COUNT is incremented (MAP_ERROR_COUNT is not), STATUS_IRQ.MAP_ERROR is set and the row starts the next frame. An aborted frame does not count in FRAME_COUNT and does not set STATUS_IRQ.FRAME_DONE. After a map error inside a frame, the frame waits until a row with ``s_map_tuser`` ends it as a misplaced row, or until a core reset. A STOP takes effect only then.
 
 Image stream
 ------------
@@ -182,7 +182,7 @@ Eight row slots are held. The reader may stream a row while it is still being wr
 Registers
 ---------
 
-The register file is on ``axil_clk``. Addresses are byte addresses of 32-bit registers. Reads of unmapped addresses return 0, writes to them and to read-only registers are ignored, and every response is OKAY. ``wstrb`` selects the bytes written. The core works from a copy of the configuration (see Configuration copy). Addresses that are not a multiple of 4 are unmapped. ``irq`` follows STATUS_IRQ one ``axil_clk`` cycle later. Status and counters are read directly from the core domain.
+The register file is on ``axil_clk``. Addresses are byte addresses of 32-bit registers. Reads of unmapped addresses return 0, writes to them and to read-only registers are ignored, and every response is OKAY. ``wstrb`` selects the bytes written. In the RW registers a field reads back as written, also a value that acts as another, and bits outside the listed fields read 0. The core works from a copy of the configuration (see Configuration copy). Addresses that are not a multiple of 4 are unmapped. ``irq`` follows STATUS_IRQ one ``axil_clk`` cycle later. Status and counters are read directly from the core domain.
 
 .. list-table::
    :header-rows: 1
@@ -226,7 +226,7 @@ The register file is on ``axil_clk``. Addresses are byte addresses of 32-bit reg
      - BURST_TIMEOUT
      - RW
      - 4096
-     - [15:0] cycles from ``afe_convert`` to a forced close (values under 1024 act as 1024)
+     - [15:0] cycles after ``afe_convert`` that a burst stays open (values under 1024 act as 1024)
    * - 0x020
      - AFE_QUIET
      - RW
@@ -324,7 +324,7 @@ A quiet wait in progress while the engine is idle counts against a new AFE_QUIET
 Commands
 ~~~~~~~~
 
-START makes the engine scan frames back to back. STOP makes it stop after the current frame, and a pending gate-off line still runs. A STOP before the first frame has started cancels the START. While the core is initializing after a reset, a START waits until the initialization ends. LOAD_WEIGHTS copies WEIGHT_INIT into the weights at the next line start of either kind, replacing the update made after the line before. The update lands within FILTER_TAPS + 3 cycles after a line ends, one weight a cycle, so a WEIGHT read in those cycles can see some weights updated and others not. CLEAR_COUNTERS clears the six counters, and an event in the same cycle is not counted.
+START makes the engine scan frames back to back. STOP makes it stop after the current frame, and a pending gate-off line still runs. A STOP before the first frame has started cancels the START. START and STOP written together act as STOP. While the core is initializing after a reset, a START waits until the initialization ends. LOAD_WEIGHTS copies WEIGHT_INIT into the weights at the next ``afe_convert`` of either kind of line, replacing the update made after the line before. The update lands within FILTER_TAPS + 3 cycles after a line ends, one weight a cycle, so a WEIGHT read in those cycles can see some weights updated and others not. CLEAR_COUNTERS clears the six counters, and an event in the same cycle is not counted.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -340,10 +340,10 @@ Requests that meet
      - Accepted in either order. The write takes effect in the cycle after both have been accepted. One write and one read are outstanding at most
    * - STATUS_IRQ bit written 1 in the cycle in which its event arrives
      - The bit stays set. This holds for AFE_READY too
-   * - Adaptation update and LOAD_WEIGHTS at one line start
+   * - Adaptation update and LOAD_WEIGHTS in the cycle of one ``afe_convert``
      - LOAD_WEIGHTS wins
    * - WEIGHT_INIT written while a LOAD_WEIGHTS waits
-     - The value at the line start is loaded
+     - The value in the cycle of that ``afe_convert`` is loaded
    * - Configuration written in mid-frame
      - Used from the next frame start
    * - Line-buffer write and read of the same macro in one cycle, N = 1
