@@ -193,9 +193,9 @@ Clocks and resets
 
 ``core_clk`` (8.68 ns) clocks every unit but the register file, which runs on ``axil_clk`` (17.36 ns). ``axil_clk`` is ``core_clk`` divided by two outside the block with rising edges aligned, and both are timed as one synchronous family, so paths between them are single-cycle paths of 8.68 ns and no synchronizer is needed. Because the two clocks are distributed outside the block, the skew between the two clock ports is bounded in the integration notes at 100 ps, and the constraints add it to the setup and hold uncertainty of every path between the clocks.
 
-Configuration crosses as register values, which the core copies at each frame start and follows while idle. Commands cross as toggles. The core-side copy of each toggle has no reset and loads the control side's value while either domain is in reset, so a reset of one domain alone never issues or repeats a command, and a command written during a core reset is dropped. Events cross to STATUS_IRQ held for two core cycles, which is one ``axil_clk`` edge. Counters and status are kept in the core domain and read directly, so back-to-back events are all counted.
+Configuration crosses as register values, which the core copies at each frame start and follows while idle. Commands cross as toggles. The core-side copy of each toggle has no reset and loads the control side's value at every edge, and a command issues only while the core sees both domains out of reset, so a reset of one domain alone never issues or repeats a command, and a command written during a core reset is dropped. Events cross to STATUS_IRQ held for two core cycles, which is one ``axil_clk`` edge. Counters and status are kept in the core domain and read directly, so back-to-back events are all counted.
 
-Each reset is asserted asynchronously and released by a ``reset_sync`` (two stages) in its own domain. The minimum reset length of 4 ``core_clk`` cycles covers the two-stage synchronizer of the slower domain (two ``axil_clk`` edges). Every control register takes its domain's reset asynchronously, and every pipeline stage is qualified by a valid bit that the reset clears, so the longest pipeline is cleared at once and no length beyond that is needed. With ``test_mode`` high each ``reset_sync`` passes its port's reset straight through, so a shifted pattern never resets a domain.
+Each reset is asserted asynchronously and released by a ``reset_sync`` (two stages) in its own domain. The minimum reset length of 4 ``core_clk`` cycles covers the two-stage synchronizer of the slower domain (two ``axil_clk`` edges). The core follows the control reset through two more stages on ``core_clk`` (``control_sync`` and ``control_run`` in the sequencer), so that its assertion reaches core logic at a clock edge. From the edge after ``control_run`` falls, an idle engine starts no frame and no command issues. The registers that the core reads (the configuration, WEIGHT_INIT and the command toggles) are cleared by a control-domain register that samples ``control_run``, so they clear at an ``axil_clk`` edge after the core has seen the reset, on paths that the constraints time. Every other register takes its domain's reset asynchronously, and every pipeline stage is qualified by a valid bit that the reset clears, so the longest pipeline is cleared at once and no length beyond that is needed. With ``test_mode`` high each ``reset_sync`` passes its port's reset straight through, so a shifted pattern never resets a domain.
 
 Test
 ----
@@ -205,7 +205,7 @@ Full scan runs in the shift mode at 25 MHz (40 ns). Seven chains carry the ``cor
 Floorplan
 ---------
 
-The outline is an L: a 1.5:1 box with a notch of half its width and half its height at the lower right, where the AFE's ADC bank sits. Its size was solved from the frozen netlist and is now fixed in the floorplan script. With a die height h and core margins m_x = 10.08 um and m_y = 11.34 um, the L core has the area (1.5h - 2m_x)(h - 2m_y) - 0.375h^2, and h is solved so that (standard cells + macros) / L core = 53%. The RTL was frozen at commit b3cc6c5. Its netlist at FILTER_TAPS 3 has 372,554 um2 of synthesized cells, and the macros take 777,233 um2, which gives:
+The outline is an L: a 1.5:1 box with a notch of half its width and half its height at the lower right, where the AFE's ADC bank sits. Its size was solved from the frozen netlist and is now fixed in the floorplan script. With a die height h and core margins m_x = 10.08 um and m_y = 11.34 um, the L core has the area (1.5h - 2m_x)(h - 2m_y) - 0.375h^2, and h is solved so that (standard cells + macros) / L core = 53%. The outline was solved from the RTL of commit b3cc6c5, frozen until the control-reset change of commit 9ef4c5a (section Clocks and resets), which adds three registers and keeps the outline. That netlist at FILTER_TAPS 3 has 372,554 um2 of synthesized cells, and the macros take 777,233 um2, which gives:
 
 .. list-table::
    :header-rows: 1
