@@ -22,7 +22,7 @@ CONSTRAINTS = constraints/fpr_engine.flow.sdc constraints/fpr_engine.func.sdc co
 STAGE = flow/run_stage.sh
 
 .PHONY: synth floorplan scan pdn global_place place cts route repair final layout_image signoff ci checks clean_flow \
-  function early flow_ci reset_xcheck scan_flush clock_tree views frozen_views \
+  function early flow_ci reset_xcheck control_reset reset_paths scan_flush clock_tree views frozen_views \
   kit eco_ban eco_repair eco_final eco eco_views eco_changes \
   area_ties area_final area_views area_changes area_eco area_except \
   clock_rebuild clock_final clock_views clock_changes clock_eco clock_report clock_paths tree_power \
@@ -355,6 +355,21 @@ CHECK_DIR ?= build/checks
 reset_xcheck:
 	scripts/reset_xcheck.sh $(CHECK_DIR)/reset_xcheck
 
+# Check a control reset asserted in each cycle around a frame start
+control_reset:
+	scripts/control_reset.sh $(CHECK_DIR)/control_reset
+
+# List the core_clk registers that the control reset's assertion reaches without a core_clk stage
+reset_paths:
+	python3 scripts/reset_paths.py $(CHECK_DIR)/reset_paths
+
+# Time the configuration clear through the cleared registers' clear arcs, at the slow and the fast corner
+CLEAR_PATHS = for corner in slow fast; do \
+	  CHECK_DB=$$dir/final.odb SPEF=$$dir/9_repair_$$corner.spef CORNER=$$corner \
+	  $(OPENROAD) scripts/clear_paths.tcl > $$dir/reports/clear_paths_$$corner.rpt 2>&1 || \
+	  { tail -3 $$dir/reports/clear_paths_$$corner.rpt; exit 1; }; \
+	  grep "^clear_paths: [+-]" $$dir/reports/clear_paths_$$corner.rpt; done
+
 # Shift a pattern through every chain of the placed netlist
 scan_flush: place
 	scripts/scan_flush.sh $(BUILD_DIR)/6_place.odb $(BUILD_DIR)/scan_chains.txt $(CHECK_DIR)/scan_flush
@@ -369,6 +384,7 @@ checks_frozen: final
 	scripts/scan_flush.sh $(BUILD_DIR)/final.odb $(BUILD_DIR)/scan_chains.txt $(CHECK_DIR)/scan_flush || \
 	  { echo "checks_frozen: scan_flush failed"; status=1; }; \
 	$(MAKE) worst_paths || { echo "checks_frozen: worst_paths failed"; status=1; }; \
+	dir=$(BUILD_DIR); $(CLEAR_PATHS) || { echo "checks_frozen: clear_paths failed"; status=1; }; \
 	exit $$status
 
 # Own checks of a database changed by ECO, against the frozen one
@@ -391,6 +407,7 @@ define CHECKS_CHANGED
 	scripts/scan_flush.sh $(1)/final.odb $(or $(5),$(BUILD_DIR)/scan_chains.txt) $(CHECK_DIR)/scan_flush_$(4) || \
 	  { echo "$(3): scan_flush failed"; status=1; }; \
 	$(MAKE) worst_paths_$(4) || { echo "$(3): worst_paths failed"; status=1; }; \
+	dir=$(1); export KIT_DIR=$(KIT_DIR); $(CLEAR_PATHS) || { echo "$(3): clear_paths failed"; status=1; }; \
 	exit $$status
 endef
 
@@ -454,7 +471,7 @@ signoff:
 	$(MAKE) final
 	@status=0; \
 	$(MAKE) -k -j4 -Otarget signoff_frozen signoff_eco signoff_area signoff_clock \
-	  checks_frozen checks_eco checks_area checks_clock reset_xcheck || status=1; \
+	  checks_frozen checks_eco checks_area checks_clock reset_xcheck control_reset reset_paths || status=1; \
 	exit $$status
 
 # Check the RTL, the testbench and the mutants
@@ -479,7 +496,7 @@ metal_function: metal_sources kit
 	signoff run signoff/fpr_engine_metal.toml -j $(NUM_CORES) --only design,bench --out build/signoff/metal_function
 
 # Run every check of a landing
-ci: function metal_function flow_ci early
+ci: function metal_function control_reset reset_paths flow_ci early
 
 clean_flow:
 	rm -rf $(BUILD_DIR) $(KIT_DIR) $(ECO_DIR) $(AREA_DIR) $(CLOCK_DIR) $(SPARE_DIR) $(METAL_DIR)
