@@ -67,7 +67,7 @@ In the mutant run of ``signoff run --only mutants`` the testbench catches 29 of 
 Revision 1.3 checks
 -------------------
 
-The metal change's testbench (``eco/metal/tb.patch``, applied by make to a copy) keeps the twelve runs and adds its checks where they belong. The scoreboard follows the AFE port's quiet wait cycle by cycle, and every STATUS read in every run is judged for QUIET_WAIT in the cycle of its address handshake. Every STATUS_IRQ read expects AFE_READY from the waits that have ended.
+The metal change's testbench (``eco/metal/tb.patch``, applied by make to a copy) keeps the twelve runs and adds its checks where they belong. The scoreboard follows the AFE port's quiet wait cycle by cycle, as one count. A burst that times out is closed BURST_TIMEOUT + 1 cycles after its ``afe_convert`` cycle, and the wait counts from the cycle after that, or after a core reset from the second cycle after the one in which ``core_rst_n`` rises. Every STATUS read in every run is judged for QUIET_WAIT in the cycle of its address handshake, and a read answered too late to be judged fails. Every STATUS_IRQ read expects AFE_READY from the waits that have ended, and ``irq`` must rise exactly one control cycle after the edge that sets the bit.
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +75,7 @@ The metal change's testbench (``eco/metal/tb.patch``, applied by make to a copy)
    * - Run
      - Revision 1.3 checks
    * - ``test=afe_errors``
-     - AFE_READY set by the power-up wait, and ``irq`` with only bit 5 enabled; the write-1 clear; after the timeout at line 6, QUIET_WAIT 1 and AFE_READY 0 during the wait, ``irq`` rising exactly one control cycle after the edge that sets the bit, then QUIET_WAIT 0 and AFE_READY 1; the same after the late beats that follow the line-10 timeout
+     - AFE_READY set by the power-up wait, and ``irq`` with only bit 5 enabled; the write-1 clear; after the timeout at line 6, QUIET_WAIT 1 and AFE_READY 0 during the wait, ``irq`` rising exactly one control cycle after the edge that sets the bit, then QUIET_WAIT 0 and AFE_READY 1; the same after the late beats that follow the line-10 timeout. Then a frame at N = 1 with BURST_TIMEOUT 1024 and AFE_QUIET 41, where c is a line's ``afe_convert`` cycle. Beat 128 of line 2 comes in cycle c + 1024 and is taken and completes the row, with no flag, drop or timeout. Beat 128 of line 5 comes in c + 1025 and is dropped and counted, the last group comes out as zeros, the row is flagged on beat 127, TIMEOUT_COUNT is incremented and STATUS_IRQ.TIMEOUT is set, and ``irq`` follows the wait as above. QUIET_WAIT is read at the control edge of cycle c + 1025 or the one after it, and for line 5 again at the end of the wait
    * - ``test=core_reset``
      - a core reset in mid-traffic with AFE_READY set and enabled, ``irq`` staying high through it; the first STATUS read after it (INIT_BUSY and QUIET_WAIT), AFE_READY still 1 and IRQ_ENABLE still 0x20; STATUS exactly 0 during the 16-cycle resets; a wait that a second core reset cuts short setting nothing; a write of 1 to AFE_READY taking effect from two control cycles before its event to two after, each of the five cases seen, the event winning in its own cycle
    * - ``test=axil_reset``
@@ -91,7 +91,7 @@ The metal change's testbench (``eco/metal/tb.patch``, applied by make to a copy)
 
 The reference model needs no change. It has no quiet wait, and its vectors are shared with the databases where bit 5 reads 0.
 
-The interface leaves two points of the frozen AFE port open, which the new bits make visible. The RTL closes a burst in the 1,025th cycle after the ``afe_convert`` cycle when BURST_TIMEOUT is 1024, one cycle after a literal reading of the interface, and it counts a wait's quiet cycles from the cycle after the timeout. The testbench accepts either timeout cycle, leaves those two cycles unjudged, and allows a window of two cycles for the end of a wait after a timeout. The case of a core reset asserted after a wait has ended, but before the control edge that sets AFE_READY, has no check.
+AFE_QUIET is odd in the N = 1 frame, so the two reads of line 5 fall either on the first and last cycles of the wait or on the cycles just before and just after it, and a burst closed one cycle early or late changes one of them. ``irq`` alone catches such a shift only in one phase, where it moves the event to another control edge. The case of a core reset asserted after a wait has ended, but before the control edge that sets AFE_READY, has no check.
 
 The new checks were seen to fail on the unpatched RTL, where every one of the twelve runs fails (for example ``ERROR core reset: after the quiet wait that follows the power-up reset: STATUS_IRQ reads 0x00000000, AFE_READY expected 1``), and on deliberate faults in scratch copies of the patched RTL:
 
@@ -122,8 +122,14 @@ The new checks were seen to fail on the unpatched RTL, where every one of the tw
    * - The event one core cycle late
      - afe_errors, core_reset
      - ``irq still low in core cycle 82661, expected high from core cycle 82660``
+   * - The burst closed BURST_TIMEOUT cycles after ``afe_convert``, one cycle early
+     - afe_errors
+     - ``register STATUS reads 0x00000011 in core cycle 82691, QUIET_WAIT expected 0``
+   * - The burst closed BURST_TIMEOUT + 2 cycles after ``afe_convert``, one cycle late
+     - afe_errors
+     - ``irq still low in core cycle 4901, expected high from core cycle 4900``
 
-On the patched RTL, the twelve runs take 6.44 s together against 6.42 s before, and the mutants check catches 29 of 30 and 18 of 20 in control logic, with the three survivors of the section above. Line and branch coverage stay at 99.6% and 98.6%.
+On the patched RTL, the twelve runs simulate 14.21 ms together against 13.80 ms for the unpatched testbench on the unpatched RTL, most of the difference in the N = 1 frame of ``test=afe_errors`` (1,075 us against 703 us). The mutants check catches 29 of 30 and 18 of 20 in control logic, with the three survivors of the section above, and line and branch coverage are 99.6% and 98.7%.
 
 Project scripts
 ---------------

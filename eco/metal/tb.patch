@@ -1,6 +1,6 @@
 diff -ru a/tb/fpr_scoreboard.sv b/tb/fpr_scoreboard.sv
---- a/tb/fpr_scoreboard.sv	2026-12-27 15:24:52.967606440 +0000
-+++ b/tb/fpr_scoreboard.sv	2026-12-27 17:56:13.094774926 +0000
+--- a/tb/fpr_scoreboard.sv	2026-12-28 01:16:46.203170226 +0000
++++ b/tb/fpr_scoreboard.sv	2026-12-28 01:23:14.116540412 +0000
 @@ -7,6 +7,8 @@
  (
    input logic clk,
@@ -18,43 +18,34 @@ diff -ru a/tb/fpr_scoreboard.sv b/tb/fpr_scoreboard.sv
  
    // Register mirror kept by the test
    logic [31:0] mirror[CFG_COUNT];
-@@ -88,6 +91,35 @@
+@@ -88,6 +91,26 @@
    int strobe_quiet_gap = 0;
    int gate_off_quiet_gap = 0;
  
 +  // STATUS.QUIET_WAIT and STATUS_IRQ.AFE_READY of revision 1.3, by core cycle
 +  //
-+  // Cycle n is the one that ends at the rising edge where now becomes n. QUIET_WAIT is high in
-+  // every cycle in which a beat would be dropped for the wait; the wait counts the low cycles
-+  // from the first cycle after a timeout or after the reset synchronizer releases, and ends
-+  // after the first cycle in which afe_valid has been low for AFE_QUIET cycles. AFE_READY is
-+  // set at the control edge that is the second or third core edge after the wait ends.
-+  //
-+  // The timeout cycle is the one BURST_TIMEOUT cycles after afe_convert, or the one after it
-+  // when the cycles are counted from the one after afe_convert: the interface leaves this open,
-+  // so an early and a late count follow each wait, and they agree once a beat restarts it.
++  // Cycle n is the one that ends at the rising edge where now becomes n. The wait counts the
++  // low cycles of afe_valid from the cycle after the one in which a timeout closes the burst,
++  // or from the first cycle after the reset synchronizer releases, and ends after the first
++  // cycle in which AFE_QUIET of them have passed. AFE_READY is set at the control edge that is
++  // the second or third core edge after the wait ends.
 +  bit quiet_wait = 1'b0;
-+  bit quiet_early = 1'b0;
-+  bit quiet_late = 1'b0;
-+  int quiet_low_early = 0;
-+  int quiet_low_late = 0;
++  int quiet_low = 0;
 +  int quiet_copy = 32;
 +  bit quiet_timeout = 1'b0;
-+  bit quiet_timeout_late = 1'b0;
 +  longint quiet_fall = -1;
-+  longint ready_first = -1;
 +  longint ready_edge = -1;
 +  longint ready_taken = -1;
 +  int quiet_waits = 0;
 +  int ready_events = 0;
 +  int control_edges = 0;
-+  // QUIET_WAIT in each recent cycle: 0, 1, or 2 where the interface leaves it open
-+  logic [1:0] quiet_seen[HISTORY];
++  // QUIET_WAIT in each recent cycle, unknown before the first reset
++  logic quiet_seen[HISTORY];
 +
    // Announced sample count
    logic [1:0] samples_before = '0;
    bit samples_changed = 1'b0;
-@@ -130,7 +162,7 @@
+@@ -130,7 +153,7 @@
    int frame_abort_count = 0;
    int frame_count = 0;
    int line_number = 0;
@@ -63,7 +54,7 @@ diff -ru a/tb/fpr_scoreboard.sv b/tb/fpr_scoreboard.sv
  
    // Progress and figures
    int frames_done = 0;
-@@ -431,6 +463,7 @@
+@@ -431,6 +454,7 @@
        timeout_count = saturate_count(timeout_count);
        status_irq[2] = 1'b1;
        quiet_needed = 1'b1;
@@ -71,7 +62,7 @@ diff -ru a/tb/fpr_scoreboard.sv b/tb/fpr_scoreboard.sv
        if (verbose)
          $display("[%0t] scoreboard: burst closed by timeout after %0d beats", $time, burst_beats);
      end
-@@ -661,15 +694,105 @@
+@@ -661,15 +685,76 @@
      end
    endfunction
  
@@ -86,64 +77,35 @@ diff -ru a/tb/fpr_scoreboard.sv b/tb/fpr_scoreboard.sv
 +
 +  // Hold the quiet wait at its start through a core reset, and lose an event not yet taken
 +  function automatic void quiet_reset();
-+    quiet_seen[now % HISTORY] = 2'd0;
++    quiet_seen[now % HISTORY] = 1'b0;
 +    quiet_wait = 1'b1;
-+    quiet_early = 1'b1;
-+    quiet_late = 1'b1;
-+    quiet_low_early = 0;
-+    quiet_low_late = 0;
++    quiet_low = 0;
 +    quiet_timeout = 1'b0;
-+    quiet_timeout_late = 1'b0;
 +    if (ready_edge >= now)
 +      ready_edge = -1;
 +  endfunction
 +
-+  // Give the control edge that takes the event of a wait ended at the given edge: control edges
-+  // come at odd core edges
-+  function automatic longint ready_after(longint fall);
-+    return fall + (fall % 2 == 1 ? 2 : 3);
-+  endfunction
-+
-+  // Count one wait on from its timeout; give QUIET_WAIT in this cycle, 2 in the timeout cycle
-+  // itself, whose beat the timeout drops
-+  function automatic logic [1:0] quiet_advance(bit timeout, ref bit waiting, ref int low);
-+    logic [1:0] seen = timeout && !waiting ? 2'd2 : {1'b0, waiting};
-+    if (timeout) begin
-+      waiting = 1'b1;
-+      low = 0;
-+    end else if (waiting) begin
-+      low = afe_valid === 1'b1 ? 0 : low + 1;
-+      if (low >= quiet_copy)
-+        waiting = 1'b0;
-+    end
-+    return seen;
-+  endfunction
-+
-+  // Judge QUIET_WAIT in this cycle and count the wait on
++  // Record QUIET_WAIT in this cycle and count the wait on
 +  function automatic void quiet_step();
-+    logic [1:0] seen;
-+    logic [1:0] seen_late;
-+    bit early_before = quiet_early;
-+    bit late_before = quiet_late;
 +    if (since_release < (test_mode === 1'b1 ? 1 : 3)) begin
 +      // The synchronizer still holds the core in reset
-+      seen = 2'd0;
++      quiet_seen[now % HISTORY] = 1'b0;
 +    end else begin
-+      seen = quiet_advance(quiet_timeout, quiet_early, quiet_low_early);
-+      seen_late = quiet_advance(quiet_timeout_late, quiet_late, quiet_low_late);
-+      if (seen != seen_late)
-+        seen = 2'd2;
-+      if (early_before && !quiet_early)
-+        ready_first = ready_after(now);
-+      if (late_before && !quiet_late) begin
-+        quiet_fall = now;
-+        quiet_waits++;
-+        ready_edge = ready_after(now);
++      quiet_seen[now % HISTORY] = quiet_wait;
++      if (quiet_timeout) begin
++        quiet_wait = 1'b1;
++        quiet_low = 0;
++      end else if (quiet_wait) begin
++        quiet_low = afe_valid === 1'b1 ? 0 : quiet_low + 1;
++        if (quiet_low >= quiet_copy) begin
++          quiet_wait = 1'b0;
++          quiet_fall = now;
++          quiet_waits++;
++          // Control edges come at odd core edges
++          ready_edge = now + (now % 2 == 1 ? 2 : 3);
++        end
 +      end
 +    end
-+    quiet_seen[now % HISTORY] = seen;
-+    quiet_wait = quiet_early || quiet_late;
-+    quiet_timeout_late = quiet_timeout;
 +    quiet_timeout = 1'b0;
 +    quiet_copy = copy_quiet();
 +  endfunction
@@ -167,7 +129,7 @@ diff -ru a/tb/fpr_scoreboard.sv b/tb/fpr_scoreboard.sv
      now++;
      if (!armed) begin
        // Nothing is judged before the first reset
-+      quiet_seen[now % HISTORY] = 2'd2;
++      quiet_seen[now % HISTORY] = 1'bx;
      end else if (rst_n !== 1'b1) begin
        if (s_map_tready !== 1'b0 || m_img_tvalid !== 1'b0 || afe_convert !== 1'b0
            || gate_shift !== 1'b0 || gate_group_en !== 4'b0000 || gate_settle_ext !== 1'b0)
@@ -177,7 +139,7 @@ diff -ru a/tb/fpr_scoreboard.sv b/tb/fpr_scoreboard.sv
        since_release = 0;
        samples_changed = 1'b0;
        samples_before = afe_samples;
-@@ -711,7 +834,9 @@
+@@ -711,7 +796,9 @@
        end
        samples_before = afe_samples;
        ext_before = gate_settle_ext === 1'b1;
@@ -188,8 +150,8 @@ diff -ru a/tb/fpr_scoreboard.sv b/tb/fpr_scoreboard.sv
  
    // End-of-test state of the scan
 diff -ru a/tb/fpr_tb_pkg.sv b/tb/fpr_tb_pkg.sv
---- a/tb/fpr_tb_pkg.sv	2026-12-27 15:24:52.967656355 +0000
-+++ b/tb/fpr_tb_pkg.sv	2026-12-27 15:32:37.849365846 +0000
+--- a/tb/fpr_tb_pkg.sv	2026-12-28 01:10:44.861319257 +0000
++++ b/tb/fpr_tb_pkg.sv	2026-12-28 01:23:05.475901582 +0000
 @@ -47,6 +47,10 @@
    localparam int IRQ_TIMEOUT = 4;
    localparam int IRQ_MAP_ERROR = 8;
@@ -202,8 +164,8 @@ diff -ru a/tb/fpr_tb_pkg.sv b/tb/fpr_tb_pkg.sv
    // Configuration registers in their order of the mirror
    localparam int CFG_CTRL = 0;
 diff -ru a/tb/tb_fpr_engine.sv b/tb/tb_fpr_engine.sv
---- a/tb/tb_fpr_engine.sv	2026-12-27 15:24:52.967784407 +0000
-+++ b/tb/tb_fpr_engine.sv	2026-12-27 16:47:20.479854268 +0000
+--- a/tb/tb_fpr_engine.sv	2026-12-28 01:10:44.861319257 +0000
++++ b/tb/tb_fpr_engine.sv	2026-12-28 02:33:13.295521023 +0000
 @@ -179,6 +179,8 @@
    fpr_scoreboard u_sb (
      .clk(core_clk),
@@ -225,7 +187,7 @@ diff -ru a/tb/tb_fpr_engine.sv b/tb/tb_fpr_engine.sv
      if (address == COMMAND) begin
        if (data[1])
          u_sb.run_allowed = 1'b0;
-@@ -375,17 +377,63 @@
+@@ -375,17 +377,90 @@
        fail($sformatf("register STATUS_IRQ reads 0x%02h, expected 0x%02h", data, u_sb.status_irq));
      repeat (4)
        @(posedge axil_clk);
@@ -236,7 +198,8 @@ diff -ru a/tb/tb_fpr_engine.sv b/tb/tb_fpr_engine.sv
    endtask
  
 +  // Judge STATUS.QUIET_WAIT in every STATUS read against the scoreboard's quiet wait, in the core
-+  // cycle of the read address handshake, and note the first irq high since ready_watch was set
++  // cycle of the read address handshake, note the first irq high since ready_watch was set, and
++  // note the conversions, AFE beats and image row ends by core cycle
 +  longint status_cycle = 0;
 +  longint status_read_cycle = -1;
 +  longint status_last_cycle = -1;
@@ -245,6 +208,11 @@ diff -ru a/tb/tb_fpr_engine.sv b/tb/tb_fpr_engine.sv
 +  bit core_high_before = 1'b0;
 +  bit ready_watch = 1'b0;
 +  longint ready_irq_cycle = -1;
++  int converts = 0;
++  longint convert_cycle = -1;
++  int convert_beats = 0;
++  longint burst_end_cycle = -1;
++  logic [48:0] row_ends[$];
 +
 +  always @(posedge core_clk) begin
 +    status_cycle++;
@@ -252,20 +220,41 @@ diff -ru a/tb/tb_fpr_engine.sv b/tb/tb_fpr_engine.sv
 +    if (core_rst_n === 1'b1 && !core_high_before)
 +      core_release_cycle = status_cycle;
 +    core_high_before = core_rst_n === 1'b1;
++
++    // Count the beats since the last conversion and keep the last beat of every image row
++    if (afe_valid === 1'b1) begin
++      convert_beats++;
++      if (convert_beats == GROUPS)
++        burst_end_cycle = status_cycle;
++    end
++    if (afe_convert === 1'b1) begin
++      converts++;
++      convert_cycle = status_cycle;
++      convert_beats = 0;
++      burst_end_cycle = -1;
++    end
++    if (m_img_tvalid === 1'b1 && m_img_tready === 1'b1 && m_img_tlast === 1'b1)
++      row_ends.push_back({m_img_tuser, m_img_tdata});
++
 +    if (!ready_watch)
 +      ready_irq_cycle = -1;
 +    else if (irq === 1'b1 && ready_irq_cycle < 0)
 +      ready_irq_cycle = status_cycle;
 +    if ((status_cycle % 2 == 1) != (axil_clk === 1'b1))
 +      fail("bench: control edges are not at odd core edges");
++    // A control reset drops the read in flight
++    if (axil_rst_n !== 1'b1)
++      status_read_cycle = -1;
 +    if (axil_clk === 1'b1 && axil_rst_n === 1'b1) begin
 +      if (s_axil_rvalid === 1'b1 && s_axil_rready === 1'b1 && status_read_cycle >= 0) begin
-+        logic [1:0] seen;
++        logic seen;
 +        seen = u_sb.quiet_seen[status_read_cycle % u_sb.HISTORY];
-+        if (status_cycle - status_read_cycle < u_sb.HISTORY && seen inside {2'd0, 2'd1}
-+            && s_axil_rdata[4] !== seen[0])
++        if (status_cycle - status_read_cycle >= u_sb.HISTORY)
++          fail($sformatf("register STATUS read in core cycle %0d answered too late to judge QUIET_WAIT",
++                         status_read_cycle));
++        else if (s_axil_rdata[4] !== seen)
 +          fail($sformatf("register STATUS reads 0x%08h in core cycle %0d, QUIET_WAIT expected %b",
-+                         s_axil_rdata, status_read_cycle, seen[0]));
++                         s_axil_rdata, status_read_cycle, seen));
 +        status_read_cycle = -1;
 +      end
 +      if (s_axil_arvalid === 1'b1 && s_axil_arready === 1'b1 && s_axil_araddr == STATUS) begin
@@ -292,9 +281,9 @@ diff -ru a/tb/tb_fpr_engine.sv b/tb/tb_fpr_engine.sv
      check_counters();
      check_weights();
 diff -ru a/tb/tb_fpr_engine_tests.svh b/tb/tb_fpr_engine_tests.svh
---- a/tb/tb_fpr_engine_tests.svh	2026-12-27 15:24:52.967826450 +0000
-+++ b/tb/tb_fpr_engine_tests.svh	2026-12-27 18:57:52.209143296 +0000
-@@ -43,6 +43,61 @@
+--- a/tb/tb_fpr_engine_tests.svh	2026-12-28 01:10:44.861319257 +0000
++++ b/tb/tb_fpr_engine_tests.svh	2026-12-28 02:38:10.727973649 +0000
+@@ -43,6 +43,151 @@
        fail($sformatf("STATUS.RUNNING is %b, expected %b", data[0], expected));
    endtask
  
@@ -332,14 +321,11 @@ diff -ru a/tb/tb_fpr_engine_tests.svh b/tb/tb_fpr_engine_tests.svh
 +  task automatic check_ready_irq(input string name);
 +    if (u_sb.ready_taken < 0 || u_sb.ready_taken < u_sb.quiet_fall)
 +      fail($sformatf("%s: no AFE_READY was due", name));
-+    else if (ready_irq_cycle < u_sb.ready_first + 3 || ready_irq_cycle > u_sb.ready_taken + 3)
-+      fail($sformatf("%s: irq %s, expected high from core cycle %0d%s (wait ended in cycle %0d)",
++    else if (ready_irq_cycle != u_sb.ready_taken + 3)
++      fail($sformatf("%s: irq %s, expected high from core cycle %0d (wait ended in cycle %0d)",
 +                     name, ready_irq_cycle < 0 ? $sformatf("still low in core cycle %0d", status_cycle)
 +                                               : $sformatf("high from core cycle %0d", ready_irq_cycle),
-+                     u_sb.ready_first + 3,
-+                     u_sb.ready_first == u_sb.ready_taken ? ""
-+                                                          : $sformatf(" or %0d", u_sb.ready_taken + 3),
-+                     u_sb.quiet_fall));
++                     u_sb.ready_taken + 3, u_sb.quiet_fall));
 +  endtask
 +
 +  // Clear AFE_READY and watch irq from a known low
@@ -353,10 +339,103 @@ diff -ru a/tb/tb_fpr_engine_tests.svh b/tb/tb_fpr_engine_tests.svh
 +    ready_watch = 1'b1;
 +  endtask
 +
++  // Read STATUS with its address handshake in the given core cycle, which must be a control edge
++  task automatic read_status_at(input longint cycle, output logic [31:0] data);
++    data = 'x;
++    if (cycle % 2 != 1 || status_cycle > cycle - 3) begin
++      fail($sformatf("bench: STATUS cannot be read in core cycle %0d from core cycle %0d", cycle,
++                     status_cycle));
++      return;
++    end
++    while (status_cycle < cycle - 4) begin
++      @(posedge axil_clk);
++      #1;
++    end
++    reg_read(STATUS, data);
++    if (status_last_cycle != cycle)
++      fail($sformatf("bench: STATUS read in core cycle %0d, not %0d", status_last_cycle, cycle));
++  endtask
++
++  // Check QUIET_WAIT at the control edge that ends the given cycle or the one after it
++  task automatic check_quiet_near(input longint cycle, input longint wait_first,
++                                  input longint wait_last, input string name);
++    logic [31:0] data;
++    longint edge_cycle = cycle % 2 == 1 ? cycle : cycle + 1;
++    bit expected = edge_cycle >= wait_first && edge_cycle <= wait_last;
++    read_status_at(edge_cycle, data);
++    if (data[4] !== expected)
++      fail($sformatf("%s: STATUS reads 0x%08h in core cycle %0d, QUIET_WAIT expected %b", name,
++                     data, edge_cycle, expected));
++  endtask
++
++  // Put beat 128 of an image line's burst at N = 1 the given number of cycles after its
++  // conversion and check the row, the counters and the quiet wait against the timeout cycle,
++  // BURST_TIMEOUT + 1 cycles after the conversion
++  task automatic check_timeout_edge(input int line, input int row_index, input int offset,
++                                    input int timeout, input int quiet);
++    string name = $sformatf("afe errors: beat 128 %0d cycles after the conversion", offset);
++    bit dropped = offset > timeout;
++    int converts_before;
++    longint closing;
++    logic [31:0] timeouts_before;
++    logic [31:0] drops_before;
++    logic [31:0] data;
++    logic [48:0] row_end;
++
++    // Stall the burst after 127 beats so that beat 128 lands at the offset
++    wait_lit_line(line);
++    converts_before = converts;
++    u_afe.stop_after = GROUPS - 1;
++    u_afe.resume_after = offset - GROUPS - 1;
++    while (converts == converts_before)
++      @(negedge core_clk);
++    closing = convert_cycle + timeout + 1;
++    $display("[%0t] %s: line %0d converted in core cycle %0d, timeout cycle %0d", $time, name,
++             line, convert_cycle, closing);
++
++    // Take the counters and clear the sticky bits during the burst
++    reg_read(TIMEOUT_COUNT, timeouts_before);
++    reg_read(DROP_COUNT, drops_before);
++    reg_write(STATUS_IRQ, 32'(IRQ_TIMEOUT | IRQ_DROP));
++    start_ready_watch($sformatf("%s: AFE_READY written 1", name));
++
++    // Read QUIET_WAIT in the timeout cycle, and where the wait ends after a timeout
++    check_quiet_near(closing, closing + 1, dropped ? closing + quiet : closing, name);
++    if (burst_end_cycle != convert_cycle + offset)
++      fail($sformatf("%s: beat 128 came in core cycle %0d", name, burst_end_cycle));
++    if (dropped)
++      check_quiet_near(closing + quiet, closing + 1, closing + quiet, name);
++
++    // Check the last beat of the row, zeros and flagged only when the timeout dropped beat 128
++    while (row_ends.size() <= row_index)
++      @(negedge core_clk);
++    row_end = row_ends[row_index];
++    if (row_end[48] !== dropped)
++      fail($sformatf("%s: beat 127 of the row has m_img_tuser %b", name, row_end[48]));
++    if (dropped && row_end[47:0] !== 48'h0)
++      fail($sformatf("%s: beat 127 of the row carries 0x%012h, expected zeros", name,
++                     row_end[47:0]));
++
++    // Check the counters, the sticky bits and AFE_READY
++    reg_check(TIMEOUT_COUNT, timeouts_before + 32'(dropped), $sformatf("TIMEOUT_COUNT, %s", name));
++    reg_check(DROP_COUNT, drops_before + 32'(dropped), $sformatf("DROP_COUNT, %s", name));
++    reg_read(STATUS_IRQ, data);
++    if (data[2] !== dropped || data[1] !== dropped)
++      fail($sformatf("%s: STATUS_IRQ reads 0x%08h, TIMEOUT and DROP expected %b", name, data,
++                     dropped));
++    if (dropped) begin
++      wait_ready();
++      check_ready_irq(name);
++    end
++    check_ready(dropped, name);
++    ready_watch = 1'b0;
++    check_irq();
++  endtask
++
    // Sustained scan at four samples, image stream always ready
    task automatic test_workload();
      setup();
-@@ -150,7 +205,9 @@
+@@ -150,7 +295,9 @@
      reg_check(STATUS, vector_header[22], "STATUS");
      for (int tap = 0; tap < u_sb.taps; tap++)
        reg_check(WEIGHT + 12'(4 * tap), vector_header[23 + tap], $sformatf("WEIGHT[%0d]", tap));
@@ -367,11 +446,12 @@ diff -ru a/tb/tb_fpr_engine_tests.svh b/tb/tb_fpr_engine_tests.svh
      reg_check(LINE_NUMBER, vector_header[30], "LINE_NUMBER");
    endtask
  
-@@ -273,12 +330,19 @@
+@@ -273,12 +420,20 @@
  
    // Extra, early, missing and late AFE beats
    task automatic test_afe_errors();
 +    int timeouts;
++    int rows;
      setup();
      scan_config(2, 1, 2);
      reg_write(GATE_OFF_INTERVAL, 32'd11);
@@ -387,7 +467,7 @@ diff -ru a/tb/tb_fpr_engine_tests.svh b/tb/tb_fpr_engine_tests.svh
      queue_frames(2, 2);
      command(CMD_START);
      wait_burst_of_line(2, 10);
-@@ -292,6 +356,17 @@
+@@ -292,6 +447,17 @@
      $display("[%0t] afe errors: burst stops after 128 of 256 beats", $time);
      u_afe.stop_after = 128;
      u_afe.resume_after = -1;
@@ -405,7 +485,7 @@ diff -ru a/tb/tb_fpr_engine_tests.svh b/tb/tb_fpr_engine_tests.svh
      wait_lit_line(10);
      // The 156 late beats resume within AFE_QUIET of the timeout and still arrive
      // when a gate-off line that ignored the quiet wait would convert
-@@ -299,6 +374,15 @@
+@@ -299,6 +465,15 @@
      u_afe.gap_percent = 0;
      u_afe.stop_after = 100;
      u_afe.resume_after = 1024 - 100 + 20;
@@ -421,12 +501,30 @@ diff -ru a/tb/tb_fpr_engine_tests.svh b/tb/tb_fpr_engine_tests.svh
      wait_lit_line(11);
      $display("[%0t] afe errors: gate-off line converted %0d cycles after the last late beat", $time,
               u_sb.gate_off_quiet_gap);
-@@ -336,16 +420,23 @@
+@@ -336,16 +511,40 @@
      core_cycles(65600);
      check_counters();
      reg_check(DROP_COUNT, 32'd65535, "DROP_COUNT after 65540 drops");
+-    u_sb.final_check();
 +    check_irq();
-     u_sb.final_check();
++
++    $display("[%0t] afe errors: beat 128 of a burst at N = 1 in the last open cycle and in the timeout cycle", $time);
++    command(CMD_CLEAR_COUNTERS);
++    scan_config(2, 0, 2);
++    reg_write(GATE_OFF_INTERVAL, 32'd0);
++    // Keep AFE_QUIET odd, so that the two QUIET_WAIT reads of the timeout case fall in opposite
++    // control phases and one of them sees a burst closed a cycle early or late
++    reg_write(AFE_QUIET, 32'd41);
++    u_afe.gap_percent = 0;
++    rows = row_ends.size();
++    queue_frames(2, 1);
++    command(CMD_START);
++    check_timeout_edge(2, rows + 2, 1024, 1024, 41);
++    check_timeout_edge(5, rows + 5, 1025, 1024, 41);
++    command(CMD_STOP);
++    check_stopped();
++    expect_count("afe errors: timeouts at N = 1", u_sb.timeout_count, 1);
++    expect_count("afe errors: dropped beats at N = 1", u_sb.drop_count, 1);
    endtask
  
    // Core reset alone in mid-traffic, and commands during a core reset
@@ -445,7 +543,7 @@ diff -ru a/tb/tb_fpr_engine_tests.svh b/tb/tb_fpr_engine_tests.svh
      u_map.valid_percent = 30;
      u_sink.ready_percent = 70;
      queue_frames(2, 1);
-@@ -357,10 +448,28 @@
+@@ -357,10 +556,28 @@
      if (!(u_map.busy && u_map.beat > 0 && u_map.beat < GROUPS - 1))
        fail("core reset: the map source is not in the middle of a row");
      u_map.cut();
@@ -475,7 +573,7 @@ diff -ru a/tb/tb_fpr_engine_tests.svh b/tb/tb_fpr_engine_tests.svh
      u_map.queue_row(1'b0);
      queue_frames(2, 1);
      u_map.valid_percent = 100;
-@@ -383,6 +492,13 @@
+@@ -383,6 +600,13 @@
              @(posedge axil_clk);
            u_axil.write(COMMAND, CMD_START);
          end
@@ -489,7 +587,7 @@ diff -ru a/tb/tb_fpr_engine_tests.svh b/tb/tb_fpr_engine_tests.svh
        join
        $display("[%0t] core reset: START accepted %0.1f cycles after the assertion, release at %0.1f",
                 $time, (u_axil.write_accept_time - core_assert_time) / period_ns,
-@@ -397,6 +513,72 @@
+@@ -397,6 +621,72 @@
          wait_init();
        end
      end
@@ -562,7 +660,7 @@ diff -ru a/tb/tb_fpr_engine_tests.svh b/tb/tb_fpr_engine_tests.svh
      wait_idle();
      u_sb.final_check();
    endtask
-@@ -408,7 +590,7 @@
+@@ -408,7 +698,7 @@
      setup();
      scan_config(2, 0, 1);
      reg_write(SETTLE, (32'd8 << 16) | 32'd16);
@@ -571,7 +669,7 @@ diff -ru a/tb/tb_fpr_engine_tests.svh b/tb/tb_fpr_engine_tests.svh
      reg_write(GATE_OFF_INTERVAL, 32'd20);
      for (int tap = 0; tap < u_sb.taps; tap++)
        reg_write(WEIGHT_INIT + 12'(4 * tap), 32'(tap * 37 + 5));
-@@ -420,11 +602,15 @@
+@@ -420,11 +710,15 @@
      wait_burst_of_line(12, 20);
      u_afe.extra_beats = 3;
      wait_burst_of_line(20, 20);
@@ -587,7 +685,7 @@ diff -ru a/tb/tb_fpr_engine_tests.svh b/tb/tb_fpr_engine_tests.svh
      reg_check(CTRL, 32'h0, "CTRL");
      reg_check(SCAN_CFG, 32'h220, "SCAN_CFG");
      reg_check(GATE_OFF_INTERVAL, 32'd16, "GATE_OFF_INTERVAL");
-@@ -479,13 +665,19 @@
+@@ -479,13 +773,19 @@
      reg_read(STATUS, data);
      if (data[1] !== 1'b1)
        fail("min resets: no INIT_BUSY after a 4-cycle core reset");
@@ -607,7 +705,7 @@ diff -ru a/tb/tb_fpr_engine_tests.svh b/tb/tb_fpr_engine_tests.svh
      reg_check(SCAN_CFG, 32'h220, "SCAN_CFG");
      check_stopped();
      expect_count("min resets: frames done", u_sb.frames_done, 1);
-@@ -546,6 +738,48 @@
+@@ -546,6 +846,48 @@
                   both ? "both" : "core", offset);
        end
  
@@ -656,7 +754,7 @@ diff -ru a/tb/tb_fpr_engine_tests.svh b/tb/tb_fpr_engine_tests.svh
      // Resets reach each domain directly in test mode
      $display("[%0t] min resets: both resets alone in test mode", $time);
      test_mode = 1'b1;
-@@ -560,6 +794,8 @@
+@@ -560,6 +902,8 @@
      reg_read(STATUS, data);
      if (data[1] !== 1'b1)
        fail("min resets: no INIT_BUSY after a core reset in test mode");
@@ -665,7 +763,7 @@ diff -ru a/tb/tb_fpr_engine_tests.svh b/tb/tb_fpr_engine_tests.svh
      reg_check(DROP_COUNT, 32'h0, "DROP_COUNT after a core reset in test mode");
      wait_init();
      test_mode = 1'b0;
-@@ -572,7 +808,9 @@
+@@ -572,7 +916,9 @@
      logic [31:0] data;
      logic [31:0] previous;
      power_up(8);
@@ -676,7 +774,7 @@ diff -ru a/tb/tb_fpr_engine_tests.svh b/tb/tb_fpr_engine_tests.svh
      reg_check(ID, ID_VALUE, "ID");
      reg_check(CTRL, 32'h0, "CTRL");
      reg_check(COMMAND, 32'h0, "COMMAND");
-@@ -584,7 +822,8 @@
+@@ -584,7 +930,8 @@
      reg_check(ADAPT, 32'h20A, "ADAPT");
      reg_check(REF_THRESHOLD, 32'd64, "REF_THRESHOLD");
      reg_check(IRQ_ENABLE, 32'h0, "IRQ_ENABLE");
@@ -686,7 +784,7 @@ diff -ru a/tb/tb_fpr_engine_tests.svh b/tb/tb_fpr_engine_tests.svh
      wait_init();
      reg_check(STATUS, 32'h0, "STATUS");
      check_counters();
-@@ -598,7 +837,7 @@
+@@ -598,7 +945,7 @@
        logic [11:0] addresses[9] = '{CTRL, SCAN_CFG, GATE_OFF_INTERVAL, SETTLE, BURST_TIMEOUT,
                                      AFE_QUIET, ADAPT, REF_THRESHOLD, IRQ_ENABLE};
        logic [31:0] masks[9] = '{32'h3, 32'h333, 32'h3FF, 32'hFFFF_FFFF, 32'hFFFF, 32'hFF,
@@ -695,7 +793,7 @@ diff -ru a/tb/tb_fpr_engine_tests.svh b/tb/tb_fpr_engine_tests.svh
        for (int index = 0; index < 9; index++) begin
          logic [31:0] expected = '0;
          u_axil.write(addresses[index], 32'h0);
-@@ -731,6 +970,22 @@
+@@ -731,6 +1078,22 @@
      check_irq();
      if (irq !== 1'b0)
        fail("config: irq still high with STATUS_IRQ cleared");
