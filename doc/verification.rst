@@ -143,6 +143,15 @@ Project scripts
    * - ``scripts/reset_xcheck.sh`` (``make reset_xcheck``)
      - Icarus, every register and memory at X, both resets for 4 core cycles, then about 3,600 cycles of initialization, START and nine image rows. No control output may be X or Z, and ``m_img_tdata`` must be known while ``m_img_tvalid`` is high.
      - The RTL before the image row flags got their reset (``m_img_tlast`` and ``m_img_tuser`` unknown for 1,592 cycles), and a copy without the ``gate_group_en`` reset.
+   * - ``scripts/control_reset.sh`` (``make control_reset``, ``tb/tb_control_reset.sv``)
+     - Icarus, seven cases. After power-up and SCAN_CFG 0x102 (G = 4, N = 1), SETTLE 20, GATE_OFF_INTERVAL 0, AFE_QUIET 1 and START, ``axil_rst_n`` is asserted for 4 core cycles from cycle h + d (d = 0 to 6), where h is the cycle of the first map row's last handshake. At d = 0 no frame may start, and from d = 1 a frame must start with 4 strobes, ``gate_group_en`` 0xF for 20 cycles and ``afe_samples`` 0 on every line, end within 57,600 cycles with 192 image rows, FRAME_DONE and FRAME_COUNT 1, and be followed by no frame for 3,000 cycles with STATUS.RUNNING 0. The map and AFE data are constant, and the reset always comes 1 ns after a core edge.
+     - The RTL of commit 7071f40: at d = 2 a frame with G = 1, N = 4 and S = 64 that waits for 768 rows (``MISS line 0: 1 strobes (1 with gate_start), gate_group_en 0x1 for 64 cycles, afe_samples 2``), and at d = 1 no frame although the reset reaches the core after the start.
+   * - ``scripts/reset_paths.py`` (``make reset_paths``)
+     - Yosys on the RTL in functional mode (``test_mode`` and ``scan_en`` tied low), flattened to generic cells. The control reset's assertion is traced from ``axil_rst_n`` through logic and through registers' asynchronous clears to every register input, clock-gate enable and macro input that it reaches. A ``core_clk`` endpoint fails unless it is a declared synchronizer first stage (``u_sequencer.control_sync``), and so does a declared stage that matches nothing. It is structural, so it cannot see whether a path is masked.
+     - The RTL of commit 7071f40 (31 ``core_clk`` endpoints: ``run_request``, the command copies, ``load_pending``, the six counters and their clock gates, the 13 configuration copies and the three weight registers), and the current RTL with the allow list emptied.
+   * - ``scripts/clear_paths.tcl`` (in ``make checks_frozen`` and the checks of each ECO database)
+     - Sign-off times no path through a register's clear arc. This script enables those arcs in OpenSTA and times every path from the clear register ``config_hold_n`` through the cleared registers to a ``core_clk`` register, setup at the slow corner and hold at the fast corner, each alone on the repair stage's last extraction. It fails on a negative slack, or when no such path is found.
+     - A required slack of 9 ns (``CLEAR_MARGIN``), and a missing SPEF.
    * - ``scripts/scan_flush.sh`` (``make scan_flush``)
      - Verilator on the placed netlist with cell models from the kit's Liberty, ``test_mode`` and ``scan_en`` high, 40 ns shift clocks. Each chain must have the length that the stitching recorded and pass a marker and 256 random bits intact.
      - A copy of the placed database with one scan input of chain 3 disconnected.

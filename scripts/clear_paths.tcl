@@ -67,7 +67,7 @@ set_propagated_clock [all_clocks]
 sta::set_preset_clr_arcs_enabled 1
 
 # Find the clear register and the registers that it clears
-set clear_cells [get_cells -hierarchical *config_hold_n*]
+set clear_cells [get_cells -hierarchical *config_hold_n* -filter "ref_name !~ *tie*"]
 if {[llength $clear_cells] != 1} {
   fail "[llength $clear_cells] cells named config_hold_n, not one"
 }
