@@ -455,13 +455,15 @@ A fourth database, the rebuilt-tree database (``make clock_eco``, ``build/clock/
 Spare cells and metal-only changes
 ----------------------------------
 
+The two databases of this section are not part of the current release. ``make signoff`` does not build them, and they were last built at commit 7071f40, on the RTL before the control-reset change (interface, section Resets). Build both again from the current rebuilt-tree database before you take a metal-only change, and write ``eco/metal/emptied_ties.txt`` again for that base.
+
 A fifth database, the spare-cell base (``make spare_eco``, ``build/spare/``), is the rebuilt-tree database with spare groups in free row sites (specification, section Spare cells). Each group holds two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two ``sg13g2_inv_2``, one ``sg13g2_mux2_1``, one ``sg13g2_a21oi_1``, one ``sg13g2_o21ai_1``, three ``sg13g2_buf_2``, two ``sg13g2_sdfrbpq_1`` and one ``sg13g2_antennanp``, with every input tied low by the group's own ``sg13g2_tielo`` cells and every output open. No released cell moves, and only the tie nets are new wiring, so its LEF and pins equal the rebuilt-tree database's. The spares are named ``spare_gNN_KIND_K`` and their ties ``spare_gNN_tie_K``, and ``build/spare/spare_groups.tsv`` gives each group's centre. Its timing and power stay within a few ps and uW of the rebuilt-tree database, so its views replace that database's views one for one.
 
 A sixth database, the metal-change database (``make metal_eco``, ``build/metal/``), carries revision 1.3 of the register file (interface, section Revision 1.3) on that base. It changes only the wiring on Metal1 to Metal5 and the vias between them: every cell, fill cell and TopMetal shape is the base's, so a chip that has taped out with the spare base can take it as a metal-only mask change. Take a later change the same way:
 
 #. Write the RTL change as a patch in ``eco/metal/`` and the testbench change beside it, and list both in the Makefile's ``METAL_PATCHES``. ``make metal_sources`` applies them to copies in ``build/metal/src`` and writes the patched design description.
 #. ``make metal_eco`` synthesizes the patched RTL, maps the changed registers' cones onto the nearest spares (``eco/metal_map.py``, report ``build/metal/reports/metal_patch.tsv``), routes the changed nets and writes the GDS. ``make metal_ties`` writes the ties that the change empties to ``eco/metal/emptied_ties.txt``, which the tie check accepts by name.
-#. ``make views`` writes both new databases' views with the updated kit (``build/spare/views/`` and ``build/metal/views/``). The metal database has its own scan chain description, ``build/metal/scan_chains.txt``, because each used flop joins a chain.
+#. ``make spare_views metal_views`` writes both databases' views with the updated kit (``build/spare/views/`` and ``build/metal/views/``). The metal database has its own scan chain description, ``build/metal/scan_chains.txt``, because each used flop joins a chain.
 #. ``make signoff_metal checks_metal metal_targets`` judge it against the spare base.
 
 On the metal database, AFE_READY is set by the quiet wait that follows every power-up and core reset, about AFE_QUIET + 3 core cycles after the reset ends. Software that enables IRQ_ENABLE bit 5 at boot therefore sees an interrupt then. Clear AFE_READY before you enable it.
@@ -469,7 +471,7 @@ On the metal database, AFE_READY is set by the quiet wait that follows every pow
 Hand-off views
 --------------
 
-Each database is handed over as GDS, LEF, Liberty, netlist, SPEF and SDC. ``make views`` writes the views of all six databases. ``make frozen_views`` alone writes those of the frozen database to ``build/flow/views/``, ``make eco_views`` alone those of the ECO database to ``build/eco/views/``, ``make area_views`` alone those of the area-recovered database to ``build/area/views/``, and ``make clock_views`` alone those of the rebuilt-tree database to ``build/clock/views/``. The last three are written with the updated kit, whose standard-cell Liberty and extraction rules replace the installed kit's (``flow/views.sh`` with ``BUILD_DIR``, ``KIT_DIR`` and ``VIEWS_DIR`` set). Every set takes the LEFs and the SRAM views from the installed kit.
+Each database is handed over as GDS, LEF, Liberty, netlist, SPEF and SDC. ``make views`` writes the views of the four databases that ``make signoff`` builds. ``make frozen_views`` alone writes those of the frozen database to ``build/flow/views/``, ``make eco_views`` alone those of the ECO database to ``build/eco/views/``, ``make area_views`` alone those of the area-recovered database to ``build/area/views/``, and ``make clock_views`` alone those of the rebuilt-tree database to ``build/clock/views/``. The last three are written with the updated kit, whose standard-cell Liberty and extraction rules replace the installed kit's (``flow/views.sh`` with ``BUILD_DIR``, ``KIT_DIR`` and ``VIEWS_DIR`` set). Every set takes the LEFs and the SRAM views from the installed kit.
 
 .. list-table::
    :header-rows: 1
