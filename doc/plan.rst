@@ -468,7 +468,7 @@ With both fixes, release 1.2.1 (run record r22) removes 124 of the 269 released 
 Spare cells
 -----------
 
-The released databases hold no spare cells, so a functional fix after tape-out would need a new base. The spare-cell base (``make spare_eco``, ``build/spare/final.odb``) adds spare groups to the rebuilt-tree database, so that such a fix can be made in the metal layers alone. It starts from the rebuilt-tree database with the updated kit, and the stages before it are not changed.
+The released databases hold no spare cells, so a functional fix after tape-out would need a new base. The spare-cell base (``make spare_eco``, ``build/spare/final.odb``) adds spare groups to the rebuilt-tree database, so that such a fix can be made in the metal layers alone. It starts from the rebuilt-tree database with the updated kit, and the stages before it are not changed. The figures of this section and the next come from the spare base and metal change built at commit 7071f40, on the RTL before the control-reset change (section Clocks and resets). ``make signoff`` does not build them.
 
 A group holds the cells that a fix of control logic needs: gates to decode and combine, an inverter and a buffer for polarity and drive, a mux for a load enable, and a flop for a new state bit. None is a cell that the kit update bans.
 
