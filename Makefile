@@ -492,11 +492,13 @@ flow_ci: place
 	$(OPENROAD) -db $(BUILD_DIR)/6_place.odb scripts/check_floorplan.tcl
 
 # Check the patched testbench on the patched RTL of the metal change, whose configuration names the updated kit
+#
+# The current release does not carry the metal change, so CI leaves this out.
 metal_function: metal_sources kit
 	signoff run signoff/fpr_engine_metal.toml -j $(NUM_CORES) --only design,bench --out build/signoff/metal_function
 
 # Run every check of a landing
-ci: function metal_function control_reset reset_paths flow_ci early
+ci: function control_reset reset_paths flow_ci early
 
 clean_flow:
 	rm -rf $(BUILD_DIR) $(KIT_DIR) $(ECO_DIR) $(AREA_DIR) $(CLOCK_DIR) $(SPARE_DIR) $(METAL_DIR)
