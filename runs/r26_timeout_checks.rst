@@ -25,7 +25,7 @@ Scratch copies of the patched RTL were run with ``--only design,bench`` at 4 thr
    * - Restored
      - late
      - ``test=afe_errors`` fails: ``irq still low in core cycle 4901, expected high from core cycle 4900 (wait ended in cycle 4895)``
-   * - Widened (commit 0b68537's successor)
+   * - Widened (as at commit 7071f40)
      - early, late
      - both PASS
    * - Widened, with the directed case
