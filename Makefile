@@ -103,7 +103,8 @@ eco_ban: final kit
 	  eco/ban.tcl -- $(OPENROAD) eco/ban.tcl
 
 eco_repair: eco_ban
-	@$(ECO_STAGE) eco_repair $(ECO_DIR)/9_repair.odb $(ECO_DIR)/eco_ban.stamp $(ECO_SCRIPTS) eco/repair.tcl -- \
+	@$(ECO_STAGE) eco_repair $(ECO_DIR)/9_repair.odb $(ECO_DIR)/eco_ban.stamp $(ECO_SCRIPTS) eco/repair.tcl \
+	  eco/slow_drivers.tcl -- \
 	  $(OPENROAD) eco/repair.tcl
 
 eco_final: eco_repair
@@ -152,7 +153,7 @@ area_changes: area_final
 
 area_eco: area_final area_changes
 
-# Write the removed ties as the sign-off configuration's frozen placement exceptions
+# Write the removed and moved ties as the sign-off configuration's frozen placement exceptions
 area_except: area_ties
 	python3 eco/removed_list.py $(AREA_DIR)/changes_area.tsv signoff/fpr_engine_area.removed.toml
 

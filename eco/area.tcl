@@ -37,11 +37,14 @@ global_route -start_incremental
 # List every tie load with the places of both pins
 #
 # A tie that drives a port stays as released, because the port's net is frozen. So does a tie on an SRAM's BIST clock,
-# since sign-off counts it into that macro's clock tree, which stays as released too.
+# since sign-off counts it into that macro's clock tree, unless its pin lies beyond the distance bound: then the tie
+# moves next to the pin, as a tie that no other tie can replace does.
+set reach [expr {round($tie_reach_um * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 set loads_file $build_dir/tie_loads.tsv
 set handle [open $loads_file w]
 set port_ties 0
 set clock_ties 0
+set clock_moves {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match sg13g2_tie* $master]} {
@@ -56,11 +59,21 @@ foreach inst [$block getInsts] {
   set clocks [lmap term [$net getITerms] {
     expr {[[[$term getInst] getMaster] isBlock] && [string match *_CLK [[$term getMTerm] getName]] ? 1 : [continue]}
   }]
+  lassign [$output getAvgXY] found x y
   if {[llength $clocks] > 0} {
     incr clock_ties
+    foreach term [$net getITerms] {
+      if {$term eq $output} {
+        continue
+      }
+      lassign [$term getAvgXY] found load_x load_y
+      if {abs($load_x - $x) + abs($load_y - $y) > $reach} {
+        lappend clock_moves [list [$inst getName] $master "[[$term getInst] getName]/[[$term getMTerm] getName]" \
+          $load_x $load_y]
+      }
+    }
     continue
   }
-  lassign [$output getAvgXY] found x y
   foreach term [$net getITerms] {
     if {$term eq $output} {
       continue
@@ -74,9 +87,10 @@ close $handle
 puts "eco: $port_ties ties drive ports and $clock_ties ties drive SRAM clock pins, and they stay as released"
 
 # Group the loads by the sharing rule
-set reach [expr {round($tie_reach_um * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 set groups_file $build_dir/tie_groups.tsv
-exec python3 [file join $eco_dir tie_groups.py] $loads_file $groups_file $reach $tie_fanout >@ stdout 2>@ stderr
+set moves_file $build_dir/tie_moves.tsv
+exec python3 [file join $eco_dir tie_groups.py] $loads_file $groups_file $moves_file $reach $tie_fanout \
+  >@ stdout 2>@ stderr
 
 # Connect each group's loads to its kept tie
 set handle [open $groups_file]
@@ -120,11 +134,57 @@ foreach net [lsort -unique $emptied] {
 }
 puts "eco: $removed ties removed"
 count_ties "after sharing"
+
+# Move each tie whose load no tie with room reaches within the bound next to that load
+#
+# The tie is put on the load pin and legalized with every other cell locked, so it takes the nearest free site and
+# no other cell moves. A tie that lands beyond the bound stops the stage.
+set moves {}
+set handle [open $moves_file]
+while {[gets $handle line] >= 0} {
+  lappend moves [split $line "\t"]
+}
+close $handle
+set moves [concat $moves $clock_moves]
+set move_ties [lsort -unique [lmap move $moves {lindex $move 0}]]
+puts "eco: [llength $moves] loads that no tie with room reaches within the bound, on [llength $move_ties] ties to move\
+  ([llength $clock_moves] on SRAM clock pins)"
+if {[llength $moves] > 0} {
+  remove_fillers
+  foreach move $moves {
+    lassign $move name master pin x y
+    set inst [$block findInst $name]
+    set width [[$inst getMaster] getWidth]
+    $inst setLocation [expr {$x - $width / 2}] $y
+    $inst setPlacementStatus PLACED
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $move_ties} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach move $moves {
+    lassign $move name master pin x y
+    set inst [$block findInst $name]
+    lassign [[$inst findITerm [tie_output $master]] getAvgXY] found tie_x tie_y
+    set gap [expr {abs($tie_x - $x) + abs($tie_y - $y)}]
+    puts "eco: $name moved to [expr {$gap / 1000.0}] um from $pin"
+    if {$gap > $reach} {
+      error "eco: $name lands [expr {$gap / 1000.0}] um from $pin, beyond the bound"
+    }
+  }
+}
 set cells [record_changes tie $released]
 
 # Route the changed nets
 #
-# The kept ties stay where they were released, so no cell is legalized and the other cells keep their places.
+# The other kept ties stay where they were released, and no other cell moves.
 check_placement -verbose
 route_changed $places
 set cells [record_changes antenna $cells]

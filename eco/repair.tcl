@@ -1,6 +1,7 @@
 # Repair with the updated kit
 
 source [file join [file dirname [file normalize [info script]]] common.tcl]
+source [file join $eco_dir slow_drivers.tcl]
 load_eco $build_dir/1_ban.odb
 set block [ord::get_db_block]
 
@@ -69,7 +70,11 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   read_spef -corner slow $build_dir/${stage}_slow.spef
   read_spef -corner fast $build_dir/${stage}_fast.spef
 
-  # Repair the macro clock leads, slew, capacitance and fanout, then setup, then hold
+  # Strengthen the slow drivers of the paths that miss on extraction, then repair the macro clock leads, slew,
+  # capacitance and fanout, then setup, then hold
+  strengthen_slow_drivers 0.05 0.3
+  legalize $cells
+  set cells [record_changes setup $cells]
   if {$round == 1} {
     hold_macro_leads
     legalize $cells

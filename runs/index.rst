@@ -306,3 +306,13 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 0
      - 525,071 metal
      - 34,474 metal
+   * - :doc:`r26_timeout_checks` (revision 1.3 testbench: exact burst timeout, quiet-wait and AFE_READY checks)
+     - 310e94f, scratch copies of the patched RTL
+     - testbench and design description only, no layout
+     -
+     -
+     -
+     -
+     -
+     -
+     -
