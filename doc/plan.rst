@@ -266,6 +266,10 @@ The foundry's late release bans ``sg13g2_buf_1``, ``sg13g2_inv_1``, the delay ce
 
 The frozen design has 1,347 ``a22oi_1`` cells, 546 delay cells and 4,839 drive-1 buffers and inverters, most of them placed by the resizer. The ECO replaces each ``a22oi_1`` with an ``a221oi_1`` whose C1 input is tied low, which needs up to 5.76 um of row, and takes the delay cells out for hold repair with drive-2 and larger buffers. A drive-1 buffer or inverter becomes its drive-2 version, 0.48 um wider. Each ``a22oi_1`` and delay cell is padded on its right from placement to the last repair, so that the replacement can legalize beside the cell that it replaces. After routing, a cell that still lacks its room (at the end of a row, or beside an antenna diode) is padded on both sides and placed again. Fill then takes the room, and the ECO removes fill before it places. The frozen design keeps hold buffers under 2.5% of the cell area, because rebuilding each delay cell from drive-2 buffers costs about three times its area, and the ECO must stay under 8%.
 
+The ECO then repairs in up to three rounds, each on an extraction with the updated rules. The resizer estimates every net that it changes from placement, and on a net that runs long or round a macro that estimate can be half the extracted load, so a round can take a path for mended that the next extraction still finds short. Before the resizer, each round therefore gives every combinational cell on a path under 0.05 ns of extracted setup slack, whose extracted output slew exceeds 0.3 ns, the next stronger cell of its kind that the updated kit allows (``eco/slow_drivers.tcl``).
+
+The counts of this section and the next come from the layout of the RTL of commit b3cc6c5 (releases 1.0 to 1.2.1). Run record r25 gives those of the control-reset layout.
+
 Area recovery
 -------------
 
@@ -330,7 +334,7 @@ The distance bound keeps crosstalk on the tie net harmless. A tie net is static 
 
 50 um is the longest wire whose glitch stays under a quarter of the ``RESET_B`` switching threshold (VDD/2), so that it stays under half the threshold with a neighbour switching on each side. Loads of a kept tie are spread over one net, so its farthest load is the longest run in this model.
 
-The ECO lists every tie load and groups the loads of each tie master greedily. The tie that reaches the most loads that still have no tie keeps the nearest of them, up to 8, and this repeats until every load has a tie. The kept ties stay where they were released, among their loads, so no cell moves and nothing is legalized. Ties that drive a port stay as released, because the port nets are frozen. The 12 ties on the SRAMs' BIST clock inputs (``A_BIST_CLK``, ``B_BIST_CLK``) stay as released too, because sign-off counts them into the macros' clock trees, which are kept. With the released placement, the grouping keeps 444 ``tiehi`` and 390 ``tielo`` of the shared ties and removes 4,545, which frees 32,986 um2 (5.7% of the cell area). Every load then lies within 50 um of its tie, the 57 released loads beyond that included (53 of them on SRAM inputs). The leakage saved is small, 0.26 uW of the 10.2 uW at the typical corner, since a tie cell leaks 58 pW there. Only the changed tie nets are routed again, then antennas are repaired, the freed rows are filled and the GDS is written. The own check ``scripts/tie_rule.tcl`` holds the database to both bounds.
+The ECO lists every tie load and groups the loads of each tie master greedily. The tie that reaches the most loads that still have no tie keeps the nearest of them, up to 8, and this repeats until every load has a tie. The kept ties stay where they were released, among their loads. A load that no tie reaches within 50 um, or that every tie within reach leaves because it is full, keeps its own tie, which holds no other load, and the grouping runs again without that tie. Such a tie is put on its load's pin and legalized with every other cell locked, so it takes the nearest free site and no other cell moves; the stage stops if it lands beyond 50 um. Ties that drive a port stay as released, because the port nets are frozen. The 12 ties on the SRAMs' BIST clock inputs (``A_BIST_CLK``, ``B_BIST_CLK``) stay as released too, because sign-off counts them into the macros' clock trees, which are kept, unless the pin lies beyond 50 um: such a tie moves as above. The frozen check of the area-recovered database lists every removed and every moved tie by name as an exception, with that reason. With the placement of release 1.2.1, the grouping keeps 444 ``tiehi`` and 390 ``tielo`` of the shared ties, removes 4,545 and moves none, which frees 32,986 um2 (5.7% of the cell area). Every load then lies within 50 um of its tie, the 57 released loads beyond that included (53 of them on SRAM inputs). The leakage saved is small, 0.26 uW of the 10.2 uW at the typical corner, since a tie cell leaks 58 pW there. Only the changed tie nets are routed again, then antennas are repaired, the freed rows are filled and the GDS is written. The own check ``scripts/tie_rule.tcl`` holds the database to both bounds.
 
 Clock power
 -----------

@@ -72,9 +72,16 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
 
   # Strengthen the slow drivers of the paths that miss on extraction, then repair the macro clock leads, slew,
   # capacitance and fanout, then setup, then hold
-  strengthen_slow_drivers 0.05 0.3
-  legalize $cells
-  set cells [record_changes setup $cells]
+  #
+  # A cell swapped in place leaves the estimator in a state that stops the next repair (EST-0104), so the parasitics
+  # are estimated and read again after a swap.
+  if {[strengthen_slow_drivers 0.05 0.3] > 0} {
+    legalize $cells
+    set cells [record_changes setup $cells]
+    estimate_parasitics -placement
+    read_spef -corner slow $build_dir/${stage}_slow.spef
+    read_spef -corner fast $build_dir/${stage}_fast.spef
+  }
   if {$round == 1} {
     hold_macro_leads
     legalize $cells
