@@ -73,11 +73,13 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   # Strengthen the slow drivers of the paths that miss on extraction, then repair the macro clock leads, slew,
   # capacitance and fanout, then setup, then hold
   #
-  # A cell swapped in place leaves the estimator in a state that stops the next repair (EST-0104), so the parasitics
-  # are estimated and read again after a swap.
+  # The swaps and the moves of their legalization are recorded apart, as the ban step records its own. A cell swapped
+  # in place leaves the estimator in a state that stops the next repair (EST-0104), so the parasitics are estimated and
+  # read again after a swap.
   if {[strengthen_slow_drivers 0.05 0.3] > 0} {
+    set swapped [record_changes setup $cells]
     legalize $cells
-    set cells [record_changes setup $cells]
+    set cells [record_changes setup $swapped]
     estimate_parasitics -placement
     read_spef -corner slow $build_dir/${stage}_slow.spef
     read_spef -corner fast $build_dir/${stage}_fast.spef
