@@ -448,9 +448,9 @@ The ECO changes standard cells and their routes only. The outline, the pins and 
 Area recovery
 -------------
 
-A third database, the area-recovered database (``make area_eco``, ``build/area/``), starts from the ECO database and lets one tie cell hold up to 8 loads of the same constant within 50 um (specification, section Area recovery). It removes 4,545 tie cells and changes no other cell, place or clock net. Only the tie nets that gained loads are routed again, and 3 antenna diodes are added. It takes the updated kit like the ECO database, holds no banned cell, and keeps the outline, the pins, their order, the macros, the clock tree and the supply grid, so its LEF equals the others'. Time and extract it with the updated kit.
+A third database, the area-recovered database (``make area_eco``, ``build/area/``), starts from the ECO database and lets one tie cell hold up to 8 loads of the same constant within 50 um (specification, section Area recovery). In release 1.2.2 it removes 4,538 tie cells and moves 3 ties next to loads that no tie with room reached within 50 um, one of them on an SRAM's BIST clock pin; it changes no other cell, place or clock net. Only the tie nets that gained loads or moved are routed again. It takes the updated kit like the ECO database, holds no banned cell, and keeps the outline, the pins, their order, the macros, the clock tree (but for the moved BIST clock tie) and the supply grid, so its LEF equals the others'. Time and extract it with the updated kit.
 
-A fourth database, the rebuilt-tree database (``make clock_eco``, ``build/clock/``), starts from the area-recovered database and builds both clock trees again for power (specification, section Clock power). It removes every clock-tree buffer and dummy load, builds trees of ``sg13g2_buf_8`` and ``sg13g2_buf_4`` with ``sg13g2_buf_2`` delays in front of single clock pins and a few ``sg13g2_buf_16`` where extraction found a tree buffer slow, hangs the macros at their lead again, adds hold buffers where the new tree needs them and removes the released ones that it leaves spare, and routes the changed nets again. The clock gates, the registers, the macros and every other cell stay where they were. It takes the updated kit, holds no banned cell, and keeps the outline, the pins, their order, the macros and the supply grid, so its LEF equals the others'. Its insertion delays differ from the other databases', so take them from its own model SDC headers: for release 1.2.1, ``core_clk`` 2.154, 1.329 and 0.865 ns and ``axil_clk`` 2.266, 1.410 and 0.949 ns at the slow, typical and fast corners. Its macro clock pins lead the registers by 0.465 to 0.602 ns at the slow corner, and its register skew is 0.40 ns there (sign-off). Time and extract it with the updated kit.
+A fourth database, the rebuilt-tree database (``make clock_eco``, ``build/clock/``), starts from the area-recovered database and builds both clock trees again for power (specification, section Clock power). It removes every clock-tree buffer and dummy load, builds trees of ``sg13g2_buf_8`` and ``sg13g2_buf_4`` with ``sg13g2_buf_2`` delays in front of single clock pins and a few ``sg13g2_buf_16`` where extraction found a tree buffer slow, hangs the macros at their lead again, adds hold buffers where the new tree needs them and removes the released ones that it leaves spare, and routes the changed nets again. The clock gates, the registers, the macros and every other cell stay where they were. It takes the updated kit, holds no banned cell, and keeps the outline, the pins, their order, the macros and the supply grid, so its LEF equals the others'. Its insertion delays differ from the other databases', so take them from its own model SDC headers: for release 1.2.2 (run record r25), ``core_clk`` 2.225, 1.371 and 0.889 ns and ``axil_clk`` 2.267, 1.409 and 0.948 ns at the slow, typical and fast corners. Its macro clock pins lead the registers by 0.482 to 0.675 ns at the slow corner (the clock-tree check), and its register skew there is given in the README's table (sign-off). Time and extract it with the updated kit.
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -503,7 +503,7 @@ Each database is handed over as GDS, LEF, Liberty, netlist, SPEF and SDC. ``make
 
 Place and route the chip with the LEF, time it with the Liberty models and the model SDC of each corner, time it flat with the netlist, the SPEF and the netlist SDC, and run DRC and LVS with the GDS. Check the ECO, area-recovered and rebuilt-tree sets in the same way as the frozen one. Their LEF pins and the pin table above must not change.
 
-The netlist SDC serves the netlist alone, because its reference pins do not exist in the models. The models' arcs start at the clock ports, so they contain the clock tree's insertion delay. Each model SDC therefore gives the budgets with a plain ``-clock`` and moves them by the mean clock arrival at the registers at its corner, with the port driving cells in place. An input delay grows and an output delay shrinks by that amount, and the reset bounds are shortened by it because the models' recovery arcs contain it too. Each model SDC states its insertion delays in its header. For the frozen and the ECO database (``flow/views.sh`` on ``build/flow/final.odb`` and on ``build/eco/final.odb``) they are as follows, and the area-recovered database's views give the ECO database's figures to the picosecond:
+The netlist SDC serves the netlist alone, because its reference pins do not exist in the models. The models' arcs start at the clock ports, so they contain the clock tree's insertion delay. Each model SDC therefore gives the budgets with a plain ``-clock`` and moves them by the mean clock arrival at the registers at its corner, with the port driving cells in place. An input delay grows and an output delay shrinks by that amount, and the reset bounds are shortened by it because the models' recovery arcs contain it too. Each model SDC states its insertion delays in its header. For the frozen and the ECO database of release 1.2.2 (``flow/views.sh`` on ``build/flow/final.odb`` and on ``build/eco/final.odb``, run record r25) they are as follows, and the area-recovered database's views give the ECO database's figures within a picosecond:
 
 .. list-table::
    :header-rows: 1
@@ -514,19 +514,19 @@ The netlist SDC serves the netlist alone, because its reference pins do not exis
      - ``core_clk``, ECO
      - ``axil_clk``, ECO
    * - slow
-     - 2.073 ns
-     - 2.169 ns
-     - 2.122 ns
-     - 2.184 ns
+     - 2.044 ns
+     - 2.037 ns
+     - 2.086 ns
+     - 2.051 ns
    * - typ
-     - 1.327 ns
-     - 1.363 ns
-     - 1.358 ns
-     - 1.373 ns
+     - 1.306 ns
+     - 1.281 ns
+     - 1.331 ns
+     - 1.289 ns
    * - fast
-     - 0.911 ns
-     - 0.927 ns
-     - 0.931 ns
-     - 0.933 ns
+     - 0.893 ns
+     - 0.872 ns
+     - 0.909 ns
+     - 0.876 ns
 
 The timing models are written with ideal input drive, because a driving cell would add its delay to every arc and the chip times its own drivers. They carry no OCV derate, since the models are written without the session's derates. The model SDC keeps the block's derates (0.95 early and 1.05 late on cell and net delays), and your timer applies them to each model arc as a whole, insertion delay included. Flat timing of the netlist, SPEF and netlist SDC derates the clock and data paths separately, so it remains the reference check at the chip level.

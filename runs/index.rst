@@ -316,3 +316,13 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      -
      -
      -
+   * - :doc:`r25_release` (release 1.2.2, control-reset layout; rebuilt tree fails slew)
+     - 45dbe84, then 506b634 from the kit-update repair, clean clone
+     - whole sign-off of the four databases, make status 2
+     - +0.043 frozen, +0.282 ECO, +0.285 area, +0.555 tree
+     - 0
+     - +0.052 frozen, +0.020 ECO, +0.020 area, +0.063 tree
+     - 0
+     - 0
+     - 558,950 frozen, 576,119 ECO, 543,184 area, 517,216 tree
+     - 37,359 frozen, 38,410 ECO, 33,872 area, 33,964 tree

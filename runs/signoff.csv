@@ -1,64 +1,64 @@
 name,figure,value
 fpr_engine,bench_row_cycles,524
 fpr_engine,bench_settle_ext_cycles,10
-fpr_engine,cell_area_um2,558676
+fpr_engine,cell_area_um2,558950
 fpr_engine,core_area_um2,2.92185e+06
 fpr_engine,die_area_um2,2.99799e+06
-fpr_engine,excepted_endpoints,1440
+fpr_engine,excepted_endpoints,1224
 fpr_engine,exceptions,8
-fpr_engine,hold_slack_ns,0.038093
+fpr_engine,hold_slack_ns,0.051589
 fpr_engine,max_delays_ns,66.04
 fpr_engine,period_ns,8.68
-fpr_engine,power_mw,19.4512
-fpr_engine,setup_slack_ns,0.040902
-fpr_engine,synth_cells,28467
-fpr_engine,timed_endpoints,15502
-fpr_engine,wire_length_um,2.00175e+06
+fpr_engine,power_mw,19.3783
+fpr_engine,setup_slack_ns,0.043399
+fpr_engine,synth_cells,28560
+fpr_engine,timed_endpoints,15510
+fpr_engine,wire_length_um,2.04625e+06
 fpr_engine_area,bench_row_cycles,524
 fpr_engine_area,bench_settle_ext_cycles,10
-fpr_engine_area,cell_area_um2,543903
+fpr_engine_area,cell_area_um2,543184
 fpr_engine_area,core_area_um2,2.92185e+06
 fpr_engine_area,die_area_um2,2.99799e+06
-fpr_engine_area,excepted_endpoints,1440
+fpr_engine_area,excepted_endpoints,1224
 fpr_engine_area,exceptions,8
-fpr_engine_area,hold_slack_ns,0.04524
+fpr_engine_area,hold_slack_ns,0.019756
 fpr_engine_area,max_delays_ns,66.04
 fpr_engine_area,period_ns,8.68
-fpr_engine_area,power_mw,19.8733
-fpr_engine_area,setup_slack_ns,0.164364
-fpr_engine_area,synth_cells,28467
-fpr_engine_area,timed_endpoints,15502
-fpr_engine_area,wire_length_um,2.01274e+06
+fpr_engine_area,power_mw,19.8047
+fpr_engine_area,setup_slack_ns,0.285109
+fpr_engine_area,synth_cells,28560
+fpr_engine_area,timed_endpoints,15510
+fpr_engine_area,wire_length_um,2.05788e+06
 fpr_engine_clock,bench_row_cycles,524
 fpr_engine_clock,bench_settle_ext_cycles,10
-fpr_engine_clock,cell_area_um2,512936
+fpr_engine_clock,cell_area_um2,517216
 fpr_engine_clock,core_area_um2,2.92185e+06
 fpr_engine_clock,die_area_um2,2.99799e+06
-fpr_engine_clock,excepted_endpoints,1440
+fpr_engine_clock,excepted_endpoints,1224
 fpr_engine_clock,exceptions,8
-fpr_engine_clock,hold_slack_ns,0.062466
+fpr_engine_clock,hold_slack_ns,0.062882
 fpr_engine_clock,max_delays_ns,66.04
 fpr_engine_clock,period_ns,8.68
-fpr_engine_clock,power_mw,15.1659
-fpr_engine_clock,setup_slack_ns,0.574625
-fpr_engine_clock,synth_cells,28467
-fpr_engine_clock,timed_endpoints,15502
-fpr_engine_clock,wire_length_um,1.99702e+06
+fpr_engine_clock,power_mw,15.5753
+fpr_engine_clock,setup_slack_ns,0.555212
+fpr_engine_clock,synth_cells,28560
+fpr_engine_clock,timed_endpoints,15510
+fpr_engine_clock,wire_length_um,2.06597e+06
 fpr_engine_eco,bench_row_cycles,524
 fpr_engine_eco,bench_settle_ext_cycles,10
-fpr_engine_eco,cell_area_um2,576872
+fpr_engine_eco,cell_area_um2,576119
 fpr_engine_eco,core_area_um2,2.92185e+06
 fpr_engine_eco,die_area_um2,2.99799e+06
-fpr_engine_eco,excepted_endpoints,1440
+fpr_engine_eco,excepted_endpoints,1224
 fpr_engine_eco,exceptions,8
-fpr_engine_eco,hold_slack_ns,0.044332
+fpr_engine_eco,hold_slack_ns,0.019542
 fpr_engine_eco,max_delays_ns,66.04
 fpr_engine_eco,period_ns,8.68
-fpr_engine_eco,power_mw,19.8636
-fpr_engine_eco,setup_slack_ns,0.160354
-fpr_engine_eco,synth_cells,28467
-fpr_engine_eco,timed_endpoints,15502
-fpr_engine_eco,wire_length_um,2.01124e+06
+fpr_engine_eco,power_mw,19.7944
+fpr_engine_eco,setup_slack_ns,0.281916
+fpr_engine_eco,synth_cells,28560
+fpr_engine_eco,timed_endpoints,15510
+fpr_engine_eco,wire_length_um,2.05575e+06
 fpr_engine_metal,bench_row_cycles,524
 fpr_engine_metal,bench_settle_ext_cycles,10
 fpr_engine_metal,cell_area_um2,525071

@@ -2,16 +2,18 @@
 
 `fpr_engine` is the TFT fingerprint-panel readout engine of a display-integrated sensor controller, in IHP SG13G2 at 115.2 MHz. It sequences the gate lines of a 512 x 768 active-matrix panel, starts the AFE's conversions and turns each row burst into a corrected row of 12-bit pixels at four samples a cycle: dark and per-column baseline subtraction, per-pixel gain and a causal leakage filter across neighbouring columns whose weights adapt by sign-error feedback against shielded reference columns. It holds eight SRAM macros and, in its rebuilt-tree database, about 33,700 placed cells in an L-shaped outline around the AFE's ADC bank.
 
-**Status: release 1.2.1 (commit d2d8049, run record r22) is the latest release, signed off on four databases by one clean `make signoff`. Release 1.3 is not released.** It adds two databases: the spare-cell base, and the metal-only change of the register file's revision 1.3 on that base. Both were built in the working checkout's build folder on release 1.2.1's rebuilt-tree database (whose DEF equals run r22's), not by a clean `make signoff` of all six, which has not been run. In that build both have SIGNOFF PASS and pass every own check and every target of their specification sections: the spare base against the rebuilt tree (run record r23), the metal change against the spare base (run record r24). The figures of both new databases come from the stages of commit 0b68537 in that build.
+**Status: release 1.2.2 (commit 506b634, run record r25) is not complete: the frozen, ECO and area-recovered databases have SIGNOFF PASS, and the rebuilt-tree database has SIGNOFF FAIL on the electrical check, with two inputs of one map-cache SRAM over their slew limit at the slow corner (`A_DIN[29]` 0.976 ns and `A_ADDR[1]` 0.678 ns against 0.595 ns). Release 1.2.1 (commit d2d8049, run record r22) is the last release signed off on all four databases, and it does not carry the control reset's mend. Release 1.3 is not released.** Release 1.2.2 mends the control reset (specification, section Clocks and resets; interface, section Resets): its assertion reaches the core through a two-stage `core_clk` synchronizer, and the registers that the core reads clear at an `axil_clk` edge after it. The RTL changed at commit 9ef4c5a for the first time since its freeze, so the frozen database was laid out again with the same flow, outline, pins and pin order, and the ECO, area-recovered and rebuilt-tree databases were rebuilt on it. On the new layout two stages needed a fix, made before any of their databases was released: the kit-update repair now strengthens the slow drivers of paths that miss on extraction, and the area recovery moves a tie whose load no tie with room reaches within 50 um next to that load. Run r25 is one `make signoff` in a fresh clone, begun at commit 45dbe84, which built the frozen database and signed it off; the kit-update repair and every stage after it then ran again at commit 506b634 in the same build folder, where make kept the frozen flow, the kit update and the ban step because their inputs had not changed. A single clean `make signoff` of commit 506b634 has not been run.
 
-Releases 1.0 (commit bd65375, run record r14) and 1.1 (commit 2e8ac18, run record r16) held the first two and the first three databases, and the release 1.2.1 run rebuilt them exactly: their final DEFs are byte for byte those of run r16. Release 1.2 (commit d90d8ac, run record r18) held the first rebuilt tree, whose own clock-tree check failed. A first build of release 1.2.1 (commit 67cfb7a, run record r20) passed sign-off but missed two of its targets, 521 hold buffers against 442 and +0.058 ns of fast-corner hold against +0.060 ns; commit d2d8049 mends both (run record r21) and supersedes it.
+Release 1.3 adds two databases, the spare-cell base and the metal-only change of the register file's revision 1.3 on that base. Both were built at commit 7071f40 on release 1.2.1's rebuilt-tree database, before the control-reset change, where both had SIGNOFF PASS and met every target of their specification sections (run records r23 and r24, with the stages of commit 0b68537). Their stages and the metal change's RTL and testbench patches stay in the tree, outside `make signoff` and CI, and have not been run on release 1.2.2. `make metal_function` runs the patched testbench on the patched current RTL (the RTL patch is rebased onto the control-reset change).
 
-- The **frozen database** is the flow's final database (`build/flow/final.odb`), built with the installed kit. The kit-update ECO starts from it. The RTL has been frozen since commit b3cc6c5, and the outline is fixed at 2120.64 x 1413.72 um (2,997,986 um2).
+Releases 1.0 (commit bd65375, run record r14), 1.1 (commit 2e8ac18, r16), 1.2 (commit d90d8ac, r18) and 1.2.1 (commit d2d8049, r22) held the RTL of commit b3cc6c5, and a clean `make signoff` of commit d2d8049 still rebuilds release 1.2.1.
+
+- The **frozen database** is the flow's final database (`build/flow/final.odb`), built with the installed kit. The kit-update ECO starts from it. The RTL was frozen at commit b3cc6c5 and has changed once since, at commit 9ef4c5a, for the control reset; the outline is fixed at 2120.64 x 1413.72 um (2,997,986 um2).
 - The **ECO database** (`build/eco/final.odb`) starts from the frozen final database and takes the foundry's late kit update by scripted ECO stages. The update is applied by script (`make kit`) to a copy of the installed kit in the build folder, and the installed kit is left untouched, so that the frozen database still builds. The outline, the pins, their order and the macros stay as frozen.
-- The **area-recovered database** (`build/area/final.odb`) starts from the ECO database and shares tie cells: each kept tie holds up to 8 loads of the same constant within 50 um (specification, section Area recovery). It removes 4,545 of the 5,395 tie cells, adds 3 antenna diodes and changes no other cell, place or clock net. Only the tie nets that gained loads are routed again. It uses the updated kit.
-- The **rebuilt-tree database** (`build/clock/final.odb`) starts from the area-recovered database and builds both clock trees again for power (specification, section Clock power): `sg13g2_buf_8` trunk buffers every 300 um and `sg13g2_buf_4` leaves of up to 8 sinks in place of the frozen flow's `sg13g2_buf_16` trees, no dummy loads, and the gated branches balanced by `sg13g2_buf_2` delays at their heads. The macros hang on taps that no wire must take round a macro, the leads are measured as the clock-tree check measures them, and each repair round strengthens the tree buffers that extraction finds slow. It removes the 1,389 tree buffers and dummy loads and the 124 released hold buffers that the new tree leaves spare, adds 1,029 tree buffers and 263 hold buffers, and moves no released cell. It checks hold at the fast and typical corners each alone, as sign-off times them. It uses the updated kit.
-- The **spare-cell base** (`build/spare/final.odb`) adds 44 spare groups to the rebuilt-tree database, for functional fixes in the metal layers alone (specification, section Spare cells): 660 spare cells (two-input gates, inverters, a mux, an AOI and an OAI, drive-2 buffers, scan flops with reset and an antenna diode in every group) and 220 ties, in free row sites clear of other nets' routed Metal1 and Via1, with every input tied low and every output open. No released cell moves, and only the tie nets are new wiring.
-- The **metal-change database** (`build/metal/final.odb`) carries revision 1.3 of the register file (interface, section Revision 1.3: STATUS.QUIET_WAIT and STATUS_IRQ.AFE_READY) on the spare base, mapped onto 31 spares and routed on Metal1 to Metal5 alone, with every cell, fill cell and TopMetal shape of the base kept. The RTL and testbench changes are patches in `eco/metal/` that make applies to copies.
+- The **area-recovered database** (`build/area/final.odb`) starts from the ECO database and shares tie cells: each kept tie holds up to 8 loads of the same constant within 50 um (specification, section Area recovery). It removes 4,538 of the 5,385 tie cells and moves 3 ties, whose loads no tie with room reached within 50 um, next to those loads (one of them on an SRAM's BIST clock pin); it changes no other cell, place or clock net. Only the tie nets that gained loads or moved are routed again. It uses the updated kit.
+- The **rebuilt-tree database** (`build/clock/final.odb`) starts from the area-recovered database and builds both clock trees again for power (specification, section Clock power): `sg13g2_buf_8` trunk buffers every 300 um and `sg13g2_buf_4` leaves of up to 8 sinks in place of the frozen flow's `sg13g2_buf_16` trees, no dummy loads, and the gated branches balanced by `sg13g2_buf_2` delays at their heads. The macros hang on taps that no wire must take round a macro, the leads are measured as the clock-tree check measures them, and each repair round strengthens the tree buffers that extraction finds slow. In run r25 it removes the 1,346 tree buffers and dummy loads and the 128 released hold buffers that the new tree leaves spare, adds 1,052 tree buffers and 456 hold buffers, and moves no released cell. It checks hold at the fast and typical corners each alone, as sign-off times them. It uses the updated kit.
+- The **spare-cell base** (`build/spare/final.odb`, release 1.3, built at commit 7071f40 on release 1.2.1's rebuilt tree) adds 44 spare groups to the rebuilt-tree database, for functional fixes in the metal layers alone (specification, section Spare cells): 660 spare cells (two-input gates, inverters, a mux, an AOI and an OAI, drive-2 buffers, scan flops with reset and an antenna diode in every group) and 220 ties, in free row sites clear of other nets' routed Metal1 and Via1, with every input tied low and every output open. No released cell moves, and only the tie nets are new wiring.
+- The **metal-change database** (`build/metal/final.odb`, release 1.3, built at commit 7071f40) carries revision 1.3 of the register file (interface, section Revision 1.3: STATUS.QUIET_WAIT and STATUS_IRQ.AFE_READY) on the spare base, mapped onto 31 spares and routed on Metal1 to Metal5 alone, with every cell, fill cell and TopMetal shape of the base kept. The RTL and testbench changes are patches in `eco/metal/` that make applies to copies.
 
 The layout of the rebuilt-tree database (the others are `runs/layout_area.png`, `runs/layout_eco.png`, `runs/layout_frozen.png` and, for the metal change in the working build, `runs/layout_metal.png`, in which the spare cells are too small to see):
 
@@ -19,41 +21,43 @@ The layout of the rebuilt-tree database (the others are `runs/layout_area.png`, 
 
 ## Targets and results
 
-The first four databases' figures come from the release run r22, from commit d2d8049, in `runs/signoff.csv` (rows `fpr_engine`, `fpr_engine_eco`, `fpr_engine_area` and `fpr_engine_clock`), except where a row names another run. The spare base's and the metal change's come from their sign-offs in the working build, with the stages of commit 0b68537 (run records r23 and r24, rows `fpr_engine_spare` and `fpr_engine_metal`). The rebuilt-tree figures move from one clean rebuild to the next, because OpenROAD's router depends on the order in which the database stores its cells (run record r19). A scratch rebuild of the same code from a DEF-equal area-recovered database ended within 1 ps of this run's setup, 0.4 ps of its fast-corner and 0.8 ps of its typical-corner hold, and 12 ps of its register skew, on the stage's own extraction (run record r22). Each rebuild times its own final extraction at each corner alone and mends what misses the hold targets there, so read the hold and setup figures' last digit as good to about 3 ps, and the skew to about 0.02 ns. Testbench, coverage and mutant figures come from the same run; the RTL has not changed since commit b3cc6c5. Runs are recorded in [runs/](runs/index.rst).
+The first four databases' figures come from run r25 (release 1.2.2, commit 506b634), in `runs/signoff.csv` (rows `fpr_engine`, `fpr_engine_eco`, `fpr_engine_area` and `fpr_engine_clock`), except where a row names another run. The spare base's and the metal change's columns are release 1.3's, built on release 1.2.1's layout, before the control-reset change, with the stages of commit 0b68537 (run records r23 and r24, rows `fpr_engine_spare` and `fpr_engine_metal`); they were not rebuilt on release 1.2.2 and are not comparable with the other columns cell for cell. The rebuilt-tree figures move from one clean rebuild to the next, because OpenROAD's router depends on the order in which the database stores its cells (run record r19): on release 1.2.1, two rebuilds from DEF-equal area-recovered databases ended within 1 ps of setup, 0.4 ps of fast-corner and 0.8 ps of typical-corner hold, and 12 ps of register skew of each other (run record r22). Each rebuild times its own final extraction at each corner alone and mends what misses the hold targets there, so read the hold and setup figures' last digit as good to about 3 ps, and the skew to about 0.02 ns. Testbench, coverage and mutant figures come from run r25's frozen sign-off; the RTL last changed at commit 9ef4c5a. Runs are recorded in [runs/](runs/index.rst).
 
-| Target | Limit | Frozen database | ECO database (updated kit) | Area-recovered database (updated kit) | Rebuilt-tree database (updated kit) | Spare base (updated kit) | Metal change (updated kit) |
+| Target | Limit | Frozen database | ECO database (updated kit) | Area-recovered database (updated kit) | Rebuilt-tree database (updated kit) | Spare base (updated kit; release 1.3, run r23 on release 1.2.1's layout) | Metal change (updated kit; release 1.3, run r24 on release 1.2.1's layout) |
 |---|---|---|---|---|---|---|---|
-| Core clock, setup at the slow corner (1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty) | 8.68 ns, slack >= 0 | +0.041 ns (typical +1.498, fast +2.302) | +0.160 ns (typical +1.578, fast +2.329) | +0.164 ns (typical +1.582, fast +2.330) | +0.575 ns (typical +1.816, fast +2.531) | +0.579 ns (typical +1.818, fast +2.532) | +0.579 ns (typical +1.819, fast +2.532); at least +0.30 ns (metal change) |
-| Hold at slow, typical and fast, 50 ps uncertainty | slack >= 0 | +0.107, +0.065, +0.038 ns | +0.141, +0.084, +0.044 ns | +0.138, +0.082, +0.045 ns | +0.165, +0.103, +0.062 ns (release 1.2: +0.151, +0.101, +0.060) | +0.165, +0.103, +0.062 ns | +0.163, +0.103, +0.055 ns; at least +0.040 ns (metal change) |
-| Shift mode, 25 MHz, setup and hold | slack >= 0 | +27.49 ns, +0.038 ns | +27.75 ns, +0.044 ns | +27.75 ns, +0.045 ns | +27.86 ns, +0.062 ns | +27.85 ns, +0.062 ns | +27.28 ns, +0.055 ns |
+| Core clock, setup at the slow corner (1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty) | 8.68 ns, slack >= 0 | +0.043 ns (typical +1.507, fast +2.318) | +0.282 ns (typical +1.624, fast +2.366) | +0.285 ns (typical +1.626, fast +2.367) | +0.555 ns (typical +1.815, fast +2.502) | +0.579 ns (typical +1.818, fast +2.532) | +0.579 ns (typical +1.819, fast +2.532); at least +0.30 ns (metal change) |
+| Hold at slow, typical and fast, 50 ps uncertainty | slack >= 0 | +0.088, +0.078, +0.052 ns | +0.115, +0.081, +0.020 ns | +0.104, +0.072, +0.020 ns | +0.161, +0.106, +0.063 ns | +0.165, +0.103, +0.062 ns | +0.163, +0.103, +0.055 ns; at least +0.040 ns (metal change) |
+| Shift mode, 25 MHz, setup and hold | slack >= 0 | +27.71 ns, +0.052 ns | +27.56 ns, +0.020 ns | +27.55 ns, +0.020 ns | +27.65 ns, +0.063 ns | +27.85 ns, +0.062 ns | +27.28 ns, +0.055 ns |
 | Row at four samples, first AFE beat to last image beat | <= 544 cycles | 524 cycles (bench `test=workload`) | 524 cycles (same RTL); `equiv` and `gatesim` pass on the ECO netlist | 524 cycles (same RTL); `equiv` and `gatesim` pass | 524 cycles (same RTL); `equiv` and `gatesim` pass | 524 cycles (same RTL); `equiv` and `gatesim` pass | 524 cycles (patched bench `test=workload`); `equiv` with the patched synthesis and `gatesim` pass |
 | Reference sample to `gate_settle_ext` | <= 12 cycles | 10 cycles (bench `test=workload`) | 10 cycles (same RTL) | 10 cycles (same RTL) | 10 cycles (same RTL) | 10 cycles (same RTL) | 10 cycles (patched bench) |
-| Starting utilization | 53% | 52.93% of the L core | outline kept | outline kept | outline kept | outline kept | outline kept |
+| Starting utilization | 53% | 52.94% of the L core | outline kept | outline kept | outline kept | outline kept | outline kept |
 | Outline (bounding box) | at most 2,998,000 um2, fixed at RTL freeze | 2120.64 x 1413.72 um, 2,997,986 um2 | kept exactly (`frozen` check) | kept exactly (`frozen` check) | kept exactly (`frozen` check) | kept exactly (`frozen` check) | kept exactly (`frozen` check) |
 | Ports, pins, pin order | as frozen | AFE and gate-driver order in the integration notes | kept exactly (`frozen` check, `pin_table`) | kept exactly (`frozen` check, `pin_table`) | kept exactly (`frozen` check, `pin_table`) | kept exactly (`frozen` check, `pin_table`) | kept exactly (`frozen` check, `pin_table`) |
-| Clock tree, placement, logic | as released (area recovery); logic (tree rebuild) | | | kept against the ECO database (`frozen` check), the 4,545 removed ties listed | logic kept against the area-recovered database (`frozen` check); tree rebuilt, no released cell moved | clock tree, placement and logic kept against the rebuilt tree (`frozen` check), the 88 spare flops excepted | every cell, fill cell and TopMetal shape kept against the spare base (`base_layers`, `layers` TopVia1 and TopMetal1) |
-| Placed cells | about 32,000, ceiling 64,000 | 37,187, 558,676 um2 of cells | 38,320, 576,872 um2 of cells | 33,778, 543,903 um2 of cells | 33,594, 512,936 um2 of cells | 34,474, 525,071 um2 of cells, 660 of them spares and 220 spare ties | 34,474, 525,071 um2 of cells, 31 spares in use (`spare_reach`) |
-| Tie cells, largest fanout, farthest load | at most 8 loads within 50 um (area recovery) | 4,048, one load each | 5,395 (39,155 um2), 1, 139.5 um | 850 (6,169 um2), 8, 50.0 um (`tie_rule`) | 850, 8, 50.0 um (`tie_rule`) | 1,070 (850 and 220 spare ties), 8, 50.0 um (`tie_rule`) | 1,070, 8, 50.0 um, 5 emptied ties accepted by name (`tie_rule`) |
-| Banned instances of the kit update | zero after the ECO | 6,732 counted against the updated kit (run record r12); the installed kit allows them | 0 (`banned_cells`) | 0 | 0 | 0 | 0 |
-| Hold buffers | under 8% of cell area (2.5% before the update) | 1.60% (546 delay cells, `hold_area`) | 0.42% (269 buffers, no delay cell) | 0.45% (the same 269 buffers) | 0.72% (408 buffers, no delay cell); release 1.2 held 442 | the same 408 (`base_compare`) | the same 408, and 3 spare `buf_2` as hold delay |
-| Macro clock lead over the registers | 0.35 to 0.85 ns at slow | 0.599 to 0.850 ns | 0.589 to 0.751 ns (`clock_tree`) | 0.589 to 0.750 ns | 0.465 to 0.602 ns (`clock_tree` PASS); the stage holds 0.40 to 0.80 ns | 0.465 to 0.602 ns (`clock_tree` PASS) | 0.465 to 0.602 ns (`clock_tree` PASS) |
-| Clock skew, insertion delay, clock slew, `core_clk` (sign-off's) | skew at most 0.50 ns (tree rebuild), clock-pin slew at most 150 ps | 0.70 ns, 2.17 ns, 79 ps | 0.74 ns, 2.18 ns, 81 ps | 0.73 ns, 2.18 ns, 81 ps | 0.40 ns, 2.27 ns, 126 ps; the stage's last estimate 0.360 ns against 0.417 ns on its extraction | 0.40 ns, 2.26 ns (`clock_tree` mean), 126 ps | 0.40 ns, 2.26 ns (`clock_tree` mean), 126 ps |
-| Lane centres from the notch corner | within 635 um | 310, 297, 442, 599 um (`check_floorplan`) | 310, 297, 442, 601 um | 311, 299, 443, 599 um | 311, 299, 443, 600 um | 311, 299, 443, 600 um | 311, 299, 443, 600 um |
+| Clock tree, placement, logic | as released (area recovery); logic (tree rebuild) |  |  | kept against the ECO database (`frozen` check), the 4,538 removed and 3 moved ties listed | logic kept against the area-recovered database (`frozen` check); tree rebuilt, no released cell moved | clock tree, placement and logic kept against the rebuilt tree (`frozen` check), the 88 spare flops excepted | every cell, fill cell and TopMetal shape kept against the spare base (`base_layers`, `layers` TopVia1 and TopMetal1) |
+| Placed cells | about 32,000, ceiling 64,000 | 37,359, 558,950 um2 of cells | 38,410, 576,119 um2 of cells | 33,872, 543,184 um2 of cells | 33,964, 517,216 um2 of cells | 34,474, 525,071 um2 of cells, 660 of them spares and 220 spare ties | 34,474, 525,071 um2 of cells, 31 spares in use (`spare_reach`) |
+| Tie cells, largest fanout, farthest load | at most 8 loads within 50 um (area recovery) | 4,049, one load each | 5,385 (39,082 um2), 1, 104.9 um | 847 (6,147 um2), 8, 49.9 um (`tie_rule`) | 847, 8, 49.9 um (`tie_rule`) | 1,070 (850 and 220 spare ties), 8, 50.0 um (`tie_rule`) | 1,070, 8, 50.0 um, 5 emptied ties accepted by name (`tie_rule`) |
+| Banned instances of the kit update | zero after the ECO | 6,753 counted against the updated kit (the ECO's 1,336 replaced `a22oi_1`, 560 delay cells and 4,857 drive-1 buffers and inverters); the installed kit allows them | 0 (`banned_cells`) | 0 | 0 | 0 | 0 |
+| Hold buffers | under 8% of cell area (2.5% before the update) | 1.64% (562 hold cells, 560 of them delay cells, `hold_area`) | 0.37% (232 buffers, no delay cell) | 0.39% (the same 232 buffers) | 0.99% (560 buffers, no delay cell: 128 of the 232 removed, 456 added) | the same 408 (`base_compare`) | the same 408, and 3 spare `buf_2` as hold delay |
+| Macro clock lead over the registers | 0.35 to 0.85 ns at slow | 0.530 to 0.791 ns | 0.514 to 0.794 ns (`clock_tree`) | 0.515 to 0.793 ns | 0.482 to 0.675 ns (`clock_tree` PASS) | 0.465 to 0.602 ns (`clock_tree` PASS) | 0.465 to 0.602 ns (`clock_tree` PASS) |
+| Clock skew, insertion delay, clock slew, `core_clk` (sign-off's) | skew at most 0.50 ns (tree rebuild), clock-pin slew at most 150 ps | 0.77 ns, 2.04 ns, 88 ps | 0.82 ns, 2.09 ns, 94 ps | 0.82 ns, 2.09 ns, 95 ps | 0.40 ns, 2.27 ns, 96 ps | 0.40 ns, 2.26 ns (`clock_tree` mean), 126 ps | 0.40 ns, 2.26 ns (`clock_tree` mean), 126 ps |
+| Lane centres from the notch corner | within 635 um | 313, 319, 438, 605 um (`check_floorplan`) | 314, 319, 437, 607 um | 315, 320, 440, 607 um | 315, 320, 439, 606 um | 311, 299, 443, 600 um | 311, 299, 443, 600 um |
 | Signal routing Metal1 to Metal5, grid on Metal5 and TopMetal1 | | 0 router violations, nothing above Metal5 | same | same | same | same | same |
-| Slew, capacitance, fanout | Liberty limits | no miss | no miss | no miss | no miss | no miss | no miss |
-| Static IR drop | 3% per rail | 0.13%, fed at the TopMetal1 strap ends | 0.14% | 0.14% | 0.10% | 0.095% | 0.095% |
+| Slew, capacitance, fanout | Liberty limits | no miss | no miss | no miss | **missed**: 2 SRAM inputs over the slew limit at slow (`u_map_cache/u_ram_1` `A_DIN[29]` 0.976 ns, `A_ADDR[1]` 0.678 ns, limit 0.595 ns), `A_DIN[29]` 0.584 ns at typical (limit 0.476 ns) | no miss | no miss |
+| Static IR drop | 3% per rail | 0.10%, fed at the TopMetal1 strap ends | 0.10% | 0.10% | 0.08% | 0.095% | 0.095% |
 | DRC (main and extra rules), LVS | clean | clean | clean | clean | clean | clean | clean |
-| Power, workload run | reported; at least 3.0 mW below the area-recovered database (tree rebuild) | 19.45 mW | 19.86 mW (leakage 10.2 uW) | 19.87 mW (leakage 9.9 uW) | 15.17 mW (leakage 8.85 uW) | 15.17 mW (leakage 8.99 uW) | 15.19 mW (leakage 8.99 uW) |
-| Clock-network power at the workload (sign-off's `clock_power_mw`) | at least 40% below the area-recovered database (tree rebuild) | | 9.165 mW (run record r15) | 9.171 mW | 4.448 mW (-51.5%) | 4.448 mW | 4.455 mW |
-| Clock-tree buffers and dummy loads | | | | 1,389 | 1,029 | 1,029 | 1,029 |
-| Line and branch coverage | 90% each | 99.6% and 98.6% | same RTL | same RTL | same RTL | same RTL | 99.6% and 98.6% on the patched RTL |
+| Power, workload run | reported; at least 3.0 mW below the area-recovered database (tree rebuild) | 19.38 mW | 19.79 mW (leakage 10.1 uW) | 19.81 mW (leakage 9.9 uW) | 15.58 mW (leakage 8.9 uW) | 15.17 mW (leakage 8.99 uW) | 15.19 mW (leakage 8.99 uW) |
+| Clock-network power at the workload (sign-off's `clock_power_mw`) | at least 40% below the area-recovered database (tree rebuild) |  | 9.012 mW | 9.018 mW | 4.738 mW (-47.5%) | 4.448 mW | 4.455 mW |
+| Clock-tree buffers and dummy loads |  |  |  | 1,346 | 1,052 | 1,029 | 1,029 |
+| Line and branch coverage | 90% each | 99.6% and 98.7% | same RTL | same RTL | same RTL | same RTL | 99.6% and 98.6% on the patched RTL |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | same RTL | same RTL | same RTL | same RTL | 29 of 30, 18 of 20 on the patched RTL |
 
 ### What the area recovery saved
 
-Against the released ECO database, the area-recovered database has 4,542 fewer placed cells (4,545 ties removed, 3 antenna diodes added) and 32,969 um2 less cell area (5.7%). Leakage at the typical corner falls by 0.26 uW (2.6%). The total power at the workload rises by 10 uW (0.05%), because the shared tie nets take 1,572 um more wire than the single ones did (`make tie_wire`: 59,292 um on 5,395 nets before, 60,864 um on 850 nets after), and their neighbours, clock nets among them, carry that much more coupling. Setup slack changes by +4 ps at slow and hold slack by -3 to +1 ps. The power by group and the buffers and inverters by origin are in run record r15.
+Against the ECO database, the area-recovered database of run r25 has 4,538 fewer placed cells (4,538 ties removed, 3 moved, no antenna diode added) and 32,935 um2 less cell area (5.7%). Leakage at the typical corner falls by 0.26 uW (2.6%). The total power at the workload rises by 11 uW (0.06%), because the shared tie nets take 2,199 um more wire than the single ones did (`make tie_wire`: 58,370 um on 5,385 nets before, 60,569 um on 847 nets after), and their neighbours, clock nets among them, carry that much more coupling. Setup slack changes by +3 ps at slow, and hold slack by -11, -9 and 0 ps at slow, typical and fast. Release 1.2.1's area recovery (run record r22) gave the same picture: 4,545 ties removed, 32,969 um2 (5.7%), +10 uW. The power by group and the buffers and inverters by origin of release 1.2.1's ECO database are in run record r15.
 
 ### What the rebuilt tree saved
+
+This section gives release 1.2.1's tree (run records r18 to r22). Release 1.2.2's tree (run r25, which failed sign-off on slew) took 4.738 mW against 9.018 mW (47.5% less) and 15.58 mW against 19.81 mW in all.
 
 Against the area-recovered database, the clock network takes 4.448 mW instead of 9.17 mW at the workload (51.5% less), and the block 15.17 mW instead of 19.87 mW (4.71 mW less). The 40% and 3.0 mW targets are met, and so is the specification's expectation of about 4.6 mW. Release 1.2's first rebuilt tree took 4.71 mW and 15.42 mW (run record r18); release 1.2.1's tree puts a `buf_2` instead of a `buf_4` wherever a branch is delayed in front of one pin. Before and after, from sign-off's instance power and extraction (`make clock_report`) and sign-off's figures:
 
@@ -78,7 +82,7 @@ The clock gates, the registers and the macros stay where they were released, and
 
 ### Changed instances of the ECOs
 
-`make eco_changes`, `make area_changes` and `make clock_changes` compare the final DEFs of each ECO with its start and give each change the reason recorded by the stage that made it (`build/eco/reports/changed_instances.tsv`, `build/area/reports/changed_instances.tsv`, `build/clock/reports/changed_instances.tsv`, fill left out; moves with their distance). Release run r22:
+`make eco_changes`, `make area_changes` and `make clock_changes` compare the final DEFs of each ECO with its start and give each change the reason recorded by the stage that made it (`build/eco/reports/changed_instances.tsv`, `build/area/reports/changed_instances.tsv`, `build/clock/reports/changed_instances.tsv`, fill left out; moves with their distance). Release 1.2.1, run r22 (run record r25 gives release 1.2.2's):
 
 | Change | Ban | Setup | Hold | Electrical | Antenna | Tie | Clock tree | Total |
 |---|---|---|---|---|---|---|---|---|
@@ -98,21 +102,32 @@ The kit update leaves 12,977 nets with other routes than in the frozen database,
 
 Closed:
 
-- The specification, the interface document and the review table; the full-size RTL of every unit, frozen; the reference model and the self-checking testbench (twelve runs, all passing, with the throughput and reference-latency figures within their limits). The testbench, the design description and the model vectors match the locked copies (`signoff lock`).
+- The specification, the interface document and the review table; the full-size RTL of every unit, frozen at commit b3cc6c5 and changed once since, for the control reset (commit 9ef4c5a); the reference model and the self-checking testbench (twelve runs, all passing, with the throughput and reference-latency figures within their limits). The testbench, the design description and the model vectors match the locked copies (`signoff lock`).
 - Constraints for the functional and shift modes, and the flow from synthesis to GDS on the L floorplan: macros and pins placed by script, eight scan chains, clock trees that clock each SRAM about 0.6 ns early, repair on extracted parasitics in rounds, and room kept for the kit update's replacements.
-- The kit update (`make kit`) and the ECO (`make eco`): every banned instance replaced, timing and electrical repair on extraction with the updated rules, incremental routing, antenna repair, fill and GDS, with the outline, pins, pin order and macros kept.
-- The area-recovery ECO (`make area_eco`): the tie sharing rule derived in the specification, section Area recovery (8 loads from the Liberty fanout limit, 50 um from a simulated glitch bound), 4,545 tie cells removed, incremental routing of the changed tie nets, antenna repair, fill and GDS, with the outline, pins, pin order, macros, clock tree, placement and logic kept against the released ECO database.
+- The kit update (`make kit`) and the ECO (`make eco`): every banned instance replaced, timing and electrical repair on extraction with the updated rules, the slow drivers of paths that miss on extraction made stronger before the resizer runs (`eco/slow_drivers.tcl`, run record r25), incremental routing, antenna repair, fill and GDS, with the outline, pins, pin order and macros kept.
+- The area-recovery ECO (`make area_eco`): the tie sharing rule derived in the specification, section Area recovery (8 loads from the Liberty fanout limit, 50 um from a simulated glitch bound), 4,538 tie cells removed and 3 moved next to loads that no tie with room reached (release 1.2.1: 4,545 removed, none moved), incremental routing of the changed tie nets, antenna repair, fill and GDS, with the outline, pins, pin order, macros, clock tree, placement and logic kept against the released ECO database.
 - The clock-tree ECO (`make clock_eco`): the released tree measured and split by power, level and origin (`scripts/clock_report.py`), the plan in the specification, section Clock power, the tree rebuilt with `buf_8` trunks, `buf_4` leaves and `buf_2` delays, balanced on an estimate whose clock wire takes the extracted 0.189 fF per um, the macros hung on taps that need no wire round a macro and held at their lead by the clock-tree check's own measure, slow tree buffers strengthened on each extraction, setup and hold repaired on extraction in up to five rounds with the port budgets read as sign-off reads them and hold timed at the fast and typical corners each alone after each extraction (`eco/corner_hold.tcl`), the released hold buffers that the new tree leaves spare removed in a session of its own (`eco/clock_spare.tcl`, run record r21), incremental routing, antenna repair, fill and GDS, with the outline, pins, pin order, macros and logic kept against the area-recovered database. `make clock_paths` traces the tree's paths on the estimate and on extraction through the stage's databases (run record r19 on release 1.2's stage: the leads were measured against sign-off's budget mean, and taps across the SRAM rows and a clock wire 14% light made extraction 0.35 ns later than the estimate).
-- Release 1.2.1's targets for the rebuilt-tree database, from one clean `make signoff` (run record r22, status 0): every macro lead within 0.40 to 0.80 ns (0.465 to 0.602 ns); register skew 0.40 ns, at most 0.50 ns, with the stage's last estimate and extraction 0.06 ns apart; clock network 4.448 mW and 15.166 mW in all, under release 1.2's 4.707 and 15.416 mW; setup +0.575 ns, over +0.413 ns; hold +0.165, +0.103 and +0.062 ns, over +0.151, +0.101 and +0.060 ns; shift mode met; 408 hold buffers, under 442; the tie rule, zero banned cells, IR drop, DRC and LVS as in release 1.2, and the [frozen] keep list `ports, pins, pin_order, outline, logic`.
-- The spare-cell base (`make spare_eco`), in the working build: the plan in the specification, section Spare cells (mix, count, places and the allowances derived from the area recovery's cost per pF of wire), reviewed before the change was mapped (review table, DR18 to DR31), 44 groups of 15 spares and 5 ties packed into free sites clear of other nets' routed Metal1 and Via1, every input tied within the tie rule, SIGNOFF PASS with the [frozen] keep list `ports, pins, pin_order, outline, clock_tree, placement, logic` (the 88 spare flops excepted, with the reason), every slack within 5.1 ps of the rebuilt tree's, +0.4 uW of clock and +1.5 uW of total power, the same 408 hold buffers, and every own check, the largest distance from a logic cell to a group 236.2 um against the stated 240 um (run record r23).
-- The metal-only change of revision 1.3 (`make metal_eco`), in the working build: the interface revision, the RTL and testbench patches applied by make to copies with a design description of their own, the netlist patch onto 31 spares by query with clock leaves, hold buffers and scan neighbours chosen by timing, routing on Metal1 to Metal5 only, the emptied ties accepted by name, and the metal database's own scan chains. SIGNOFF PASS, with equivalence against the patched RTL's synthesis, the patched testbench on the RTL and both netlists, coverage and mutants on the patched RTL, and the [frozen] keep list `ports, pins, pin_order, outline, base_layers` with `layers` TopVia1 and TopMetal1. Setup +0.580 ns at the slow corner and hold +0.163, +0.103 and +0.055 ns in both modes, against floors of +0.30 and +0.040 ns; every own check passed (run record r24).
+- (Release 1.2.1, superseded in function by 1.2.2's RTL.) Release 1.2.1's targets for the rebuilt-tree database, from one clean `make signoff` (run record r22, status 0): every macro lead within 0.40 to 0.80 ns (0.465 to 0.602 ns); register skew 0.40 ns, at most 0.50 ns, with the stage's last estimate and extraction 0.06 ns apart; clock network 4.448 mW and 15.166 mW in all, under release 1.2's 4.707 and 15.416 mW; setup +0.575 ns, over +0.413 ns; hold +0.165, +0.103 and +0.062 ns, over +0.151, +0.101 and +0.060 ns; shift mode met; 408 hold buffers, under 442; the tie rule, zero banned cells, IR drop, DRC and LVS as in release 1.2, and the [frozen] keep list `ports, pins, pin_order, outline, logic`.
+- Release 1.3's spare-cell base (`make spare_eco`), built at commit 7071f40 on release 1.2.1's rebuilt tree in the working build and not rebuilt on release 1.2.2: the plan in the specification, section Spare cells (mix, count, places and the allowances derived from the area recovery's cost per pF of wire), reviewed before the change was mapped (review table, DR18 to DR31), 44 groups of 15 spares and 5 ties packed into free sites clear of other nets' routed Metal1 and Via1, every input tied within the tie rule, SIGNOFF PASS with the [frozen] keep list `ports, pins, pin_order, outline, clock_tree, placement, logic` (the 88 spare flops excepted, with the reason), every slack within 5.1 ps of the rebuilt tree's, +0.4 uW of clock and +1.5 uW of total power, the same 408 hold buffers, and every own check, the largest distance from a logic cell to a group 236.2 um against the stated 240 um (run record r23).
+- Release 1.3's metal-only change of revision 1.3 (`make metal_eco`), built at commit 7071f40 in the working build and not rebuilt on release 1.2.2: the interface revision, the RTL and testbench patches applied by make to copies with a design description of their own, the netlist patch onto 31 spares by query with clock leaves, hold buffers and scan neighbours chosen by timing, routing on Metal1 to Metal5 only, the emptied ties accepted by name, and the metal database's own scan chains. SIGNOFF PASS, with equivalence against the patched RTL's synthesis, the patched testbench on the RTL and both netlists, coverage and mutants on the patched RTL, and the [frozen] keep list `ports, pins, pin_order, outline, base_layers` with `layers` TopVia1 and TopMetal1. Setup +0.580 ns at the slow corner and hold +0.163, +0.103 and +0.055 ns in both modes, against floors of +0.30 and +0.040 ns; every own check passed (run record r24).
 - The hand-off views of all four databases (`make views`): GDS, LEF with clock ports USE CLOCK and antenna areas, Liberty at three corners each written in a session of its own, netlist, SPEF, and SDC for the netlist and for the timing models; the pin table in the integration notes.
-- The project's own checks on all four databases (floorplan and frozen macros, lanes, cell count, hold area, clock tree with the macro leads, banned cells, pin table, tie rule, scan flush through every chain, four-state reset check, worst paths), all run by `make signoff`.
+- The project's own checks on all four databases (floorplan and frozen macros, lanes, cell count, hold area, clock tree with the macro leads, banned cells, pin table, tie rule, scan flush through every chain, the control reset's clear paths, worst paths) and on the RTL (four-state reset check, control-reset bench, control-reset paths), all run by `make signoff`.
+- The control reset's assertion (specification, section Clocks and resets; interface, section Resets): the sequencer follows `axil_rst_n` through a two-stage `core_clk` synchronizer, from whose output it starts no frame, discards no row and issues no command, and the registers that the core reads clear from a control-domain register that samples that output, so they change only at an `axil_clk` edge after the core has stopped following them. A LOAD_WEIGHTS that waits when the reset comes still loads, from WEIGHT_INIT as it stands. Three checks of it, each seen to fail on the RTL before the mend: `make control_reset` (a directed bench that asserts the reset in each cycle from h to h + 6 around a frame start), `make reset_paths` (every `core_clk` register input that the assertion reaches with no `core_clk` register between) and `scripts/clear_paths.tcl` (the clear's paths through the cleared registers' clear arcs, timed at the slow and fast corners on each database). All three pass on the release (run record r25).
+- The interface document brought to the design: `afe_samples` changes in the cycle before a line's first strobe, a burst closes BURST_TIMEOUT + 1 cycles after `afe_convert`, and LOAD_WEIGHTS loads at the next `afe_convert` with WEIGHT_INIT as it stands then. Nine gaps closed: the gate-off count over a change of GATE_OFF_INTERVAL, a map error inside a frame and the STOP that waits for its end, the rows discarded at a frame start and at an abort, read-back of RW fields, the cycle from which the quiet wait counts, the cycle that raises the enables, a beat in the cycle of `afe_convert`, and START with STOP in one write.
+- The revision 1.3 testbench patch judges the burst timeout, the end of the quiet wait and AFE_READY's `irq` in one cycle, with a directed case of the 128th beat at the timeout's last cycle and the one after (run record r26).
 
 Open:
 
-- Release 1.3 has not been released: one clean `make signoff` of all six databases has not been run. The spare base and the metal change were built on the working build's rebuilt-tree database, whose DEF equals run r22's, and the frozen, ECO, area-recovered and rebuilt-tree databases were not rebuilt with this commit.
-- A later clean rebuild of release 1.2.1's code (commit 9dd4922) gave 410 hold buffers, 33,598 placed cells and 512,965 um2 of cells for the rebuilt tree, against run r22's 408, 33,594 and 512,936, with setup +0.5745 ns and fast-corner hold +0.0621 ns. So the rebuilt tree's counts spread by a few cells between rebuilds too, like its slacks, and the spare base and the metal change are held to the same run's rebuilt tree, not to r22's figures.
+- The rebuilt-tree database of release 1.2.2 fails sign-off's electrical check: `u_map_cache/u_ram_1.u_macro` pins `A_DIN[29]` (0.976 ns) and `A_ADDR[1]` (0.678 ns) exceed the SRAM's 0.595 ns slew limit at the slow corner, and `A_DIN[29]` its 0.476 ns limit at the typical corner. The clock-tree stage's last repair round began with one slew miss, and no extraction after that round judged slew again before the stage ended. Not mended: the stage needs its rounds to repeat until extraction shows no slew miss, and a new run of the stage (about 90 minutes) and its sign-off. Every other item of that sign-off passed (29 of 30), and so did every own check. Rebuilt tree, run r25: setup +0.555 ns, hold +0.161, +0.106, +0.063 ns, register skew 0.40 ns, clock network 4.738 mW (47.5% below the area-recovered database's 9.018 mW), 15.58 mW in all (4.23 mW below), 560 hold buffers.
+- Release 1.2.2 was not built by one clean `make signoff` of its commit: run r25 began at commit 45dbe84 and ran again from the kit-update repair at commit 506b634 in the same build folder, where make kept the frozen flow, the kit update and the ban step, whose inputs had not changed.
+- Release 1.3 has not been released. Its spare base and metal change were built on release 1.2.1's rebuilt tree, before the control-reset change, and have not been built on release 1.2.2; their stages and patches stay in the tree outside `make signoff` and CI. The patched testbench passes on the patched current RTL (`make metal_function`).
+- The control reset's directed bench (`make control_reset`) drives constant map and AFE data and asserts the reset 1 ns after a core edge only, so it covers one phase of the asynchronous assertion. It is a bench of its own, not a thirteenth run of the locked testbench, which holds twelve runs. At d = 1 it requires a frame, as the interface states (the reset reaches the core after the start); a design that started no frame there would fail it.
+- `make reset_paths` is structural and reads the RTL, not the netlist: it cannot see whether a path is masked, and it does not check the layout's netlist.
+- Sign-off does not time paths through a register's clear arc. `scripts/clear_paths.tcl` times the clear of the registers that the core reads through those arcs, on each database's last extraction; it is the project's own check, not sign-off's.
+- The revision 1.3 testbench's exact `irq` check does not fail on a copy of the RTL that closes a burst one cycle early; the QUIET_WAIT check catches that copy (run record r26).
+- The kit-update repair's slow-driver step uses a fixed bound of 0.3 ns of output slew and met one path on this layout (run record r25). The frozen flow's repair has no such step, and its setup margin is +43 ps.
+- A tie moved by the area recovery stands 49.7 um from its load, 0.3 um inside the bound, because the rows beside the map cache's pins are full.
+- A later clean rebuild of release 1.2.1's code (commit 9dd4922) gave 410 hold buffers, 33,598 placed cells and 512,965 um2 of cells for the rebuilt tree, against run r22's 408, 33,594 and 512,936, with setup +0.5745 ns and fast-corner hold +0.0621 ns. So the rebuilt tree's counts spread by a few cells between rebuilds too, like its slacks.
 - The spare base moves 337 other nets' routes, because the router must reach the spares' pins. Holding every other net as fixed shapes did not route (run record r23). The paths near the worst slacks kept theirs, but a later change on this base may see a few ps of such noise.
 - The metal change's placement of new loads relies on the mapper's own estimate of timing and fanout; a reused net that holds the fanout limit is relieved only when its driver is a buffer or an inverter, and the mapper fails otherwise.
 
@@ -120,17 +135,17 @@ Open:
 - Hold buffers that the rounds add are not removed again when a later round leaves them spare; only the released ones are judged.
 - The stage does not give the same routes from two databases whose DEFs are equal. OpenROAD's router visits cells by object id, and two clean rebuilds store a few cells under other ids, so their routes differ on some nets and their figures by a few ps (run record r19). Reading the database back from its DEF would fix the ids but drops the design hierarchy that the ECO's repair relies on. The README gives the rebuilt-tree figures with the spread seen between two such rebuilds. Run twice from one database file, the stage gave byte-identical DEFs (run record r20); release 1.2's stage differed there only in the order in which the router listed a few nets' segments (r19).
 - The placement estimate still differs from extraction net by net (an RMS error of 19% in wire capacitance on the clock nets over 20 fF, and up to 80% short on nets that run round a macro). The stage therefore strengthens slow tree buffers on each extraction, and a global route was no better as the estimate (run record r19).
-- The `axil_clk` registers arrive 0.118 ns after the `core_clk` registers on average at the slow corner, about as in the frozen database (+0.101 ns) and unlike release 1.2's tree (0.030 ns before). The stage delays the `axil_clk` tree on the estimate, which reads `core_clk` later than extraction does. The paths between the two clocks pass sign-off; the offset is not mended.
+- In run r25 the `axil_clk` registers of the rebuilt tree arrive 0.044 ns after the `core_clk` registers on average at the slow corner (frozen database: 0.007 ns before; release 1.2.1's rebuilt tree: 0.118 ns after). The stage delays the `axil_clk` tree on the estimate, which reads `core_clk` later than extraction does. The paths between the two clocks pass sign-off; the offset is not mended.
 - The rebuilt trees hold about twice the buffers of the least tree at a fanout of 8, because the tree builder branches its trunk in two at each level; no own tree builder was written.
-- Short hold is mended at endpoints, not by the tree itself: 4 drive-2 buffers for the slow corner and 11 for the fast and typical corners timed alone.
+- Short hold is mended at endpoints, not by the tree itself (release 1.2.1, run r22: 4 drive-2 buffers for the slow corner and 11 for the fast and typical corners timed alone; run r25: 433 hold buffers in the first repair round after an extraction that read 0.81 ns of register skew, and 23 more in the later rounds).
 - Three mutants survive, each argued in the verification document, section Coverage and mutants, to change no port in any cycle.
 - The hand-off timing models carry no OCV derate; the model SDC carries the block's derates, and flat timing stays the reference check (integration notes, section Hand-off views).
 - Sign-off's DRC does not judge the density rules, so metal and active density is left to the chip's fill.
 - The IR-drop figure assumes that the chip feeds every TopMetal1 strap at both ends.
 - Margins are thin: setup at the slow corner is +41 ps on the frozen database, and hold at the fast corner +38 ps (frozen), +44 ps (ECO), +45 ps (area-recovered) and +62 ps (rebuilt tree). The map cache's clock lead on the frozen database is at the bar of 0.85 ns.
 - The tie distance bound rests on a single-aggressor glitch model (`scripts/tie_noise.py`); sign-off has no crosstalk analysis, so no glitch on the routed tie nets was computed.
-- The area recovery does not lower the total power at the workload (+10 uW, from the longer tie wiring); only leakage falls. The tree rebuild does.
-- The tie grouping is greedy and keeps 834 shared ties where 673 would be the least for 8 loads a tie.
+- The area recovery does not lower the total power at the workload (+11 uW in run r25, from the longer tie wiring); only leakage falls. The tree rebuild does.
+- The tie grouping is greedy: on release 1.2.1's layout it kept 834 shared ties where 673 would be the least for 8 loads a tie, and on release 1.2.2's it left two loads whose reachable ties were full, whose ties it then moved.
 - Sign-off's counts of added cells and rerouted nets differ from the changed-instance reports': it leaves out the antenna diodes (32 in the kit update, 3 in the area recovery, 12 in the tree rebuild), and counts 13,466, 5,419 and 3,119 rerouted nets against the reports' 12,977, 879 and 2,610 changed routes. How sign-off compares the wiring was not looked into.
 
 ## Building and testing
@@ -141,27 +156,30 @@ The test command, which CI runs (`.ci/run`):
 
     make ci
 
-It runs the testbench, coverage and mutants through `signoff`, the patched testbench of the metal change on its patched RTL, the flow through placement with the floorplan check, and the early sign-off of the placed database's constraints.
+It runs the testbench, coverage and mutants through `signoff`, the control reset's directed bench and its path check on the RTL, the flow through placement with the floorplan check, and the early sign-off of the placed database's constraints.
 
 | Command | What it does |
 |---|---|
 | `make final` | the frozen database and its GDS in `build/flow/` |
-| `make views` | the hand-off views of all six databases, in `build/flow/views/`, `build/eco/views/`, `build/area/views/`, `build/clock/views/`, `build/spare/views/` and `build/metal/views/` (`make frozen_views`, `make eco_views`, `make area_views`, `make clock_views`, `make spare_views` and `make metal_views` for one) |
+| `make views` | the hand-off views of the four databases that `make signoff` builds, in `build/flow/views/`, `build/eco/views/`, `build/area/views/` and `build/clock/views/` (`make frozen_views`, `make eco_views`, `make area_views` and `make clock_views` for one; `make spare_views` and `make metal_views` for release 1.3's two) |
 | `make kit` | the kit update, applied to a copy of the installed kit in `build/kit/` |
 | `make eco` | the kit-update ECO on the frozen final database (rebuilt first when missing), and its changed-instance report, in `build/eco/` |
 | `make area_eco` | the area-recovery ECO on the ECO database, and its changed-instance report, in `build/area/` |
-| `make area_except` | writes the removed ties into `signoff/fpr_engine_area.removed.toml`, the area configuration's frozen exceptions (commit the file after the grouping changes) |
+| `make area_except` | writes the removed and moved ties into `signoff/fpr_engine_area.removed.toml`, the area configuration's frozen exceptions (commit the file after the grouping or the layout changes) |
 | `make clock_eco` | the clock-tree ECO on the area-recovered database, and its changed-instance report, in `build/clock/` |
 | `make spare_eco` | the spare-cell base on the rebuilt-tree database, and its changed-instance report, in `build/spare/` |
 | `make metal_eco` | the metal-only change of revision 1.3 on the spare base (patched sources, synthesis, netlist patch, routing, GDS), and its changed-instance report, in `build/metal/` |
 | `make metal_ties` | writes the ties that the metal change empties into `eco/metal/emptied_ties.txt`, which the tie check accepts by name (commit the file after the mapping changes) |
-| `make metal_function` | the patched testbench on the patched RTL, through `signoff` (part of `make ci`) |
-| `make checks_frozen`, `make checks_eco`, `make checks_area`, `make checks_clock`, `make checks_spare`, `make checks_metal` | the project's own checks on each final database |
+| `make metal_function` | the patched testbench on the patched RTL, through `signoff` (not part of `make ci`, since release 1.2.2 does not carry the metal change) |
+| `make control_reset` | the control reset's directed bench (`tb/tb_control_reset.sv`, Icarus): the reset asserted in each cycle from h to h + 6 around a frame start |
+| `make reset_paths` | every `core_clk` register input that the control reset's assertion reaches with no `core_clk` register between (Yosys, structural, on the RTL) |
+| `make reset_xcheck` | the four-state reset check (Icarus) |
+| `make checks_frozen`, `make checks_eco`, `make checks_area`, `make checks_clock`, `make checks_spare`, `make checks_metal` | the project's own checks on each final database, the control reset's clear paths (`scripts/clear_paths.tcl`) among them |
 | `make spare_targets`, `make metal_targets` | the spare base's and the metal change's sign-off figures against the database that each starts from (after their sign-offs) |
 | `make buffer_origins`, `make tie_wire` | buffers and inverters of the frozen, ECO and area-recovered databases by origin, and the routed wire of the tie nets |
 | `make clock_paths` | the rebuilt tree's clock nets and pins on the placement estimate and on extraction, for each of the stage's databases, with the latest register paths stage by stage and what changed between the repair rounds, in `build/clock/reports/clock_paths/` |
 | `make tree_power`, `make clock_report` | the clock power of the released and the rebuilt tree before routing, at the workload's activity, and the clock network report of the area-recovered and the rebuilt-tree database from their sign-off power (after `make signoff`) |
-| `make signoff` | everything from a clean build folder, the six sign-offs, every own check and the spare base's and the metal change's targets (release 1.2.1's four databases took 134 minutes on 8 threads a tool, run record r22; all six have not yet been run together) |
+| `make signoff` | everything from a clean build folder: the frozen, ECO, area-recovered and rebuilt-tree databases, their four sign-offs, every own check on them and the checks of the RTL (release 1.2.1's took 134 minutes on 8 threads a tool, run record r22; run r25 took 64 minutes to the frozen database; its second part took 146 minutes, after 32 for the kit-update repair and the area recovery). The spare base and the metal change are not built here (`make spare_eco`, `make metal_eco`, `make signoff_spare`, `make signoff_metal`) |
 | `make layout_image` | the layout pictures in `runs/` |
 
 Make `build/` a link to a folder outside the checkout if you want results to survive a new checkout.
