@@ -387,7 +387,7 @@ The tree builder balances the clock gates' tree against the ungated registers' t
 
 On estimated parasitics these settings give 1,037 tree buffers (831 ``buf_8``, 206 ``buf_4``), a register skew of 0.30 ns (0.47 ns for the released tree) and a mean ``core_clk`` arrival of 2.33 ns at the slow corner. At the workload's activity the clock network takes half of the released tree's power on that estimate (``make tree_power``: 3.58 mW against 7.11 mW at the slow corner). Sign-off's figure is therefore expected at about 4.6 mW, 50% below the area-recovered database, with the total about 4.5 mW lower. Extraction makes the branches whose wire runs round the macros later than their estimate, so the register skew is expected at about 0.6 ns at sign-off, under the released 0.73 ns. The trees hold twice the buffers of the least tree, because the builder branches its trunk in two at each level, but most of those lie behind clock gates, where the clock seldom runs.
 
-Setup and hold are then repaired on extracted parasitics in up to five rounds, as in the kit-update ECO. The first round repairs no hold, because the estimate shows hold misses that extraction does not. Later rounds repair hold with a margin of 0.06 ns, which the fast corner binds, and then give each endpoint with less than 0.16 ns of hold at the slow corner a ``buf_2`` in front of its pin, and each endpoint under sign-off's target at the fast or the typical corner, timed alone, another. They also hold each macro lead within 0.40 to 0.80 ns. After the rounds, a step of its own removes the released hold buffers that the new tree leaves spare (subsection Hold buffers of the rebuilt tree). Only new and resized cells move, the changed nets are routed again, antennas are repaired, the rows are filled and the GDS is written. The frozen flow, the kit-update ECO and the area recovery are not changed.
+Setup and hold are then repaired on extracted parasitics in up to six rounds, as in the kit-update ECO. The first round repairs no hold, because the estimate shows hold misses that extraction does not. Later rounds repair hold with a margin of 0.06 ns, which the fast corner binds, and then give each endpoint with less than 0.16 ns of hold at the slow corner a ``buf_2`` in front of its pin, and each endpoint under sign-off's target at the fast or the typical corner, timed alone, another. A buffer in front of an SRAM pin goes just outside the macro edge that holds the pin, level with it, and each SRAM input that the hold buffers leave over 0.45 ns of slew on the estimate gets a ``buf_16`` beside its driver, as at the round's start. They also hold each macro lead within 0.40 to 0.80 ns. After the rounds, a step of its own removes the released hold buffers that the new tree leaves spare (subsection Hold buffers of the rebuilt tree). Only new and resized cells move, the changed nets are routed again, antennas are repaired, the rows are filled and the GDS is written. The frozen flow, the kit-update ECO and the area recovery are not changed.
 
 Estimate against extraction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -864,6 +864,32 @@ proc balance_on_extraction {label} {
     $earliest $latest $branches $nets]
 }
 
+# Where a hold buffer in front of an endpoint pin goes
+#
+# In front of a register or gate pin, at its cell. In front of a macro pin, just outside the macro edge that holds
+# the pin, level with the pin: the macro's origin lies at its far corner, where a buffer at the origin drove the whole
+# way round the macro. In run r25 such drive-2 buffers at the map-cache SRAM's origin drove its data and address
+# pins on the far edge, 0.98 ns of slew at the slow corner against the 0.595 ns limit, from the last round to
+# sign-off.
+proc endpoint_place {db_pin} {
+  set inst [$db_pin getInst]
+  if {![[$inst getMaster] isBlock]} {
+    lassign [$inst getLocation] x y
+    return [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  }
+  set box [$inst getBBox]
+  set pin_box [$db_pin getBBox]
+  set x [$pin_box xCenter]
+  set y [$pin_box yCenter]
+  set sides [list \
+    [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - 6000}]] \
+    [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + 6000}]] \
+    [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - 6000}] $y] \
+    [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + 6000}] $y]]
+  lassign [lindex [lsort -integer -index 0 $sides] 0] -> x y
+  return [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+
 # Delay the endpoints whose hold is short at the slow corner alone
 #
 # The repair holds one margin at both corners, which the fast corner binds. The slow corner needs its own, where the
@@ -886,9 +912,8 @@ proc mend_slow_hold {margin} {
       incr skipped
       continue
     }
-    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
     insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list $name] \
-      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name hold_slow_$::mended
+      -location [endpoint_place [sta::sta_to_db_pin $pin]] -buffer_name hold_slow_$::mended
     incr ::mended
     incr count
   }
@@ -968,9 +993,8 @@ proc mend_corner_hold {} {
       incr skipped
       continue
     }
-    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
     insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list $name] \
-      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name hold_corner_$::mended
+      -location [endpoint_place [sta::sta_to_db_pin $pin]] -buffer_name hold_corner_$::mended
     incr ::mended
     incr count
   }
@@ -998,9 +1022,9 @@ if {[info exists ::env(CLOCK_STOP)] && $::env(CLOCK_STOP) eq "tree"} {
 #
 # From round 2 on, each extraction is also timed at the fast and the typical corner each alone (corner_hold), and the
 # next round delays every endpoint still under sign-off's target there (mend_corner_hold). The rounds end when
-# nothing is missed, after five at most.
+# nothing is missed, after six at most.
 set stage ""
-set max_rounds 5
+set max_rounds 6
 set before $places
 for {set round 1} {$round <= $max_rounds} {incr round} {
   if {$round > 1} {
@@ -1051,6 +1075,11 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     mend_corner_hold
     legalize $cells
     set cells [record_changes hold $cells]
+
+    # Drive again each macro input that a hold buffer left slow on the estimate, as at the round's start
+    strengthen_macro_pins clock_${round}_hold
+    legalize $cells
+    set cells [record_changes electrical $cells]
   }
 
   # Route the changed nets, then extract them for the next round or the last report
