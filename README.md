@@ -66,17 +66,17 @@ Against the area-recovered database, the clock network takes 4.448 mW instead of
 | Clock buffers and inverters | 1,148 buf_16, 142 inv_2, 71 buf_8, 16 inv_4, 9 buf_4, 1 buf_2, 1 inv_16, 1 inv_8 | 830 buf_8, 116 buf_4, 81 buf_2, 2 buf_16 |
 | Buffers from the `core_clk` port to the deepest register | 17 | 14 |
 | Clock wire | 163,150 um | 141,806 um |
-| Clock-network power | 9.171 mW | 4.448 mW | 4.448 mW | 4.455 mW |
+| Clock-network power | 9.171 mW | 4.448 mW |
 | Register power | 5.448 mW | 5.428 mW |
 | Combinational power | 3.193 mW | 3.230 mW |
 | Macro power | 2.061 mW | 2.060 mW |
 | Total power at the workload | 19.873 mW | 15.166 mW |
 | Leakage | 9.92 uW | 8.85 uW |
-| Placed cells, cell area | 33,778, 543,903 um2 | 33,594, 512,936 um2 | 34,474, 525,071 um2 of cells, 660 of them spares and 220 spare ties | 34,474, 525,071 um2 of cells, 31 spares in use (`spare_reach`) |
+| Placed cells, cell area | 33,778, 543,903 um2 | 33,594, 512,936 um2 |
 | Register skew and insertion delay at slow (sign-off's) | 0.733 ns, 2.184 ns | 0.40 ns, 2.27 ns |
 | Setup slack at slow, typical, fast | +0.164, +1.582, +2.330 ns | +0.575, +1.816, +2.531 ns |
 | Hold slack at slow, typical, fast | +0.138, +0.082, +0.045 ns | +0.165, +0.103, +0.062 ns |
-| Hold buffers | 269 (0.45% of cell area) | 408 (0.72%): 124 of the 269 removed, 263 added | the same 408 (`base_compare`) | the same 408, and 3 spare `buf_2` as hold delay |
+| Hold buffers | 269 (0.45% of cell area) | 408 (0.72%): 124 of the 269 removed, 263 added |
 
 The clock gates, the registers and the macros stay where they were released, and every other cell too: only new and resized cells were legalized. The tree holds about twice the buffers of the least tree that the fanout limit allows (512), because the tree builder branches its trunk in two at each level, but most of them lie behind clock gates, where the clock seldom runs. Run records r20 and r22 give the tree by origin (the same tree in both), r19 the clock paths stage by stage, and r21 the hold buffers by origin.
 
@@ -106,7 +106,7 @@ Closed:
 - Constraints for the functional and shift modes, and the flow from synthesis to GDS on the L floorplan: macros and pins placed by script, eight scan chains, clock trees that clock each SRAM about 0.6 ns early, repair on extracted parasitics in rounds, and room kept for the kit update's replacements.
 - The kit update (`make kit`) and the ECO (`make eco`): every banned instance replaced, timing and electrical repair on extraction with the updated rules, the slow drivers of paths that miss on extraction made stronger before the resizer runs (`eco/slow_drivers.tcl`, run record r25), incremental routing, antenna repair, fill and GDS, with the outline, pins, pin order and macros kept.
 - The area-recovery ECO (`make area_eco`): the tie sharing rule derived in the specification, section Area recovery (8 loads from the Liberty fanout limit, 50 um from a simulated glitch bound), 4,538 tie cells removed and 3 moved next to loads that no tie with room reached (release 1.2.1: 4,545 removed, none moved), incremental routing of the changed tie nets, antenna repair, fill and GDS, with the outline, pins, pin order, macros, clock tree, placement and logic kept against the released ECO database.
-- The clock-tree ECO (`make clock_eco`): the released tree measured and split by power, level and origin (`scripts/clock_report.py`), the plan in the specification, section Clock power, the tree rebuilt with `buf_8` trunks, `buf_4` leaves and `buf_2` delays, balanced on an estimate whose clock wire takes the extracted 0.189 fF per um, the macros hung on taps that need no wire round a macro and held at their lead by the clock-tree check's own measure, slow tree buffers strengthened on each extraction, setup and hold repaired on extraction in up to six rounds, hold buffers in front of SRAM pins placed beside the pin with the port budgets read as sign-off reads them and hold timed at the fast and typical corners each alone after each extraction (`eco/corner_hold.tcl`), the released hold buffers that the new tree leaves spare removed in a session of its own (`eco/clock_spare.tcl`, run record r21), incremental routing, antenna repair, fill and GDS, with the outline, pins, pin order, macros and logic kept against the area-recovered database. `make clock_paths` traces the tree's paths on the estimate and on extraction through the stage's databases (run record r19 on release 1.2's stage: the leads were measured against sign-off's budget mean, and taps across the SRAM rows and a clock wire 14% light made extraction 0.35 ns later than the estimate).
+- The clock-tree ECO (`make clock_eco`): the released tree measured and split by power, level and origin (`scripts/clock_report.py`), the plan in the specification, section Clock power, the tree rebuilt with `buf_8` trunks, `buf_4` leaves and `buf_2` delays, balanced on an estimate whose clock wire takes the extracted 0.189 fF per um, the macros hung on taps that need no wire round a macro and held at their lead by the clock-tree check's own measure, slow tree buffers strengthened on each extraction, setup and hold repaired on extraction in up to six rounds with the port budgets read as sign-off reads them and hold timed at the fast and typical corners each alone after each extraction (`eco/corner_hold.tcl`), hold buffers in front of SRAM pins placed beside the pin, the released hold buffers that the new tree leaves spare removed in a session of its own (`eco/clock_spare.tcl`, run record r21), incremental routing, antenna repair, fill and GDS, with the outline, pins, pin order, macros and logic kept against the area-recovered database. `make clock_paths` traces the tree's paths on the estimate and on extraction through the stage's databases (run record r19 on release 1.2's stage: the leads were measured against sign-off's budget mean, and taps across the SRAM rows and a clock wire 14% light made extraction 0.35 ns later than the estimate).
 - (Release 1.2.1, superseded in function by 1.2.2's RTL.) Release 1.2.1's targets for the rebuilt-tree database, from one clean `make signoff` (run record r22, status 0): every macro lead within 0.40 to 0.80 ns (0.465 to 0.602 ns); register skew 0.40 ns, at most 0.50 ns, with the stage's last estimate and extraction 0.06 ns apart; clock network 4.448 mW and 15.166 mW in all, under release 1.2's 4.707 and 15.416 mW; setup +0.575 ns, over +0.413 ns; hold +0.165, +0.103 and +0.062 ns, over +0.151, +0.101 and +0.060 ns; shift mode met; 408 hold buffers, under 442; the tie rule, zero banned cells, IR drop, DRC and LVS as in release 1.2, and the [frozen] keep list `ports, pins, pin_order, outline, logic`.
 - Release 1.3's spare-cell base (`make spare_eco`), built at commit 7071f40 on release 1.2.1's rebuilt tree in the working build and not rebuilt on release 1.2.2: the plan in the specification, section Spare cells (mix, count, places and the allowances derived from the area recovery's cost per pF of wire), reviewed before the change was mapped (review table, DR18 to DR31), 44 groups of 15 spares and 5 ties packed into free sites clear of other nets' routed Metal1 and Via1, every input tied within the tie rule, SIGNOFF PASS with the [frozen] keep list `ports, pins, pin_order, outline, clock_tree, placement, logic` (the 88 spare flops excepted, with the reason), every slack within 5.1 ps of the rebuilt tree's, +0.4 uW of clock and +1.5 uW of total power, the same 408 hold buffers, and every own check, the largest distance from a logic cell to a group 236.2 um against the stated 240 um (run record r23).
 - Release 1.3's metal-only change of revision 1.3 (`make metal_eco`), built at commit 7071f40 in the working build and not rebuilt on release 1.2.2: the interface revision, the RTL and testbench patches applied by make to copies with a design description of their own, the netlist patch onto 31 spares by query with clock leaves, hold buffers and scan neighbours chosen by timing, routing on Metal1 to Metal5 only, the emptied ties accepted by name, and the metal database's own scan chains. SIGNOFF PASS, with equivalence against the patched RTL's synthesis, the patched testbench on the RTL and both netlists, coverage and mutants on the patched RTL, and the [frozen] keep list `ports, pins, pin_order, outline, base_layers` with `layers` TopVia1 and TopMetal1. Setup +0.580 ns at the slow corner and hold +0.163, +0.103 and +0.055 ns in both modes, against floors of +0.30 and +0.040 ns; every own check passed (run record r24).
