@@ -450,7 +450,7 @@ Area recovery
 
 A third database, the area-recovered database (``make area_eco``, ``build/area/``), starts from the ECO database and lets one tie cell hold up to 8 loads of the same constant within 50 um (specification, section Area recovery). In release 1.2.2 it removes 4,538 tie cells and moves 3 ties next to loads that no tie with room reached within 50 um, one of them on an SRAM's BIST clock pin; it changes no other cell, place or clock net. Only the tie nets that gained loads or moved are routed again. It takes the updated kit like the ECO database, holds no banned cell, and keeps the outline, the pins, their order, the macros, the clock tree (but for the moved BIST clock tie) and the supply grid, so its LEF equals the others'. Time and extract it with the updated kit.
 
-A fourth database, the rebuilt-tree database (``make clock_eco``, ``build/clock/``), starts from the area-recovered database and builds both clock trees again for power (specification, section Clock power). It removes every clock-tree buffer and dummy load, builds trees of ``sg13g2_buf_8`` and ``sg13g2_buf_4`` with ``sg13g2_buf_2`` delays in front of single clock pins and a few ``sg13g2_buf_16`` where extraction found a tree buffer slow, hangs the macros at their lead again, adds hold buffers where the new tree needs them and removes the released ones that it leaves spare, and routes the changed nets again. The clock gates, the registers, the macros and every other cell stay where they were. It takes the updated kit, holds no banned cell, and keeps the outline, the pins, their order, the macros and the supply grid, so its LEF equals the others'. Its insertion delays differ from the other databases', so take them from its own model SDC headers: for release 1.2.2 (run record r25), ``core_clk`` 2.225, 1.371 and 0.889 ns and ``axil_clk`` 2.267, 1.409 and 0.948 ns at the slow, typical and fast corners. Its macro clock pins lead the registers by 0.482 to 0.675 ns at the slow corner (the clock-tree check), and its register skew there is 0.40 ns (sign-off). Time and extract it with the updated kit.
+A fourth database, the rebuilt-tree database (``make clock_eco``, ``build/clock/``), starts from the area-recovered database and builds both clock trees again for power (specification, section Clock power). It removes every clock-tree buffer and dummy load, builds trees of ``sg13g2_buf_8`` and ``sg13g2_buf_4`` with ``sg13g2_buf_2`` delays in front of single clock pins and a few ``sg13g2_buf_16`` where extraction found a tree buffer slow, hangs the macros at their lead again, adds hold buffers where the new tree needs them and removes the released ones that it leaves spare, and routes the changed nets again. The clock gates, the registers, the macros and every other cell stay where they were. It takes the updated kit, holds no banned cell, and keeps the outline, the pins, their order, the macros and the supply grid, so its LEF equals the others'. Its insertion delays differ from the other databases', so take them from its own model SDC headers: for release 1.2.2 (run record r27), ``core_clk`` 2.223, 1.369 and 0.888 ns and ``axil_clk`` 2.267, 1.409 and 0.948 ns at the slow, typical and fast corners. Its macro clock pins lead the registers by 0.483 to 0.670 ns at the slow corner (the clock-tree check), and its register skew there is 0.39 ns (sign-off). Time and extract it with the updated kit.
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -503,7 +503,7 @@ Each database is handed over as GDS, LEF, Liberty, netlist, SPEF and SDC. ``make
 
 Place and route the chip with the LEF, time it with the Liberty models and the model SDC of each corner, time it flat with the netlist, the SPEF and the netlist SDC, and run DRC and LVS with the GDS. Check the ECO, area-recovered and rebuilt-tree sets in the same way as the frozen one. Their LEF pins and the pin table above must not change.
 
-The netlist SDC serves the netlist alone, because its reference pins do not exist in the models. The models' arcs start at the clock ports, so they contain the clock tree's insertion delay. Each model SDC therefore gives the budgets with a plain ``-clock`` and moves them by the mean clock arrival at the registers at its corner, with the port driving cells in place. An input delay grows and an output delay shrinks by that amount, and the reset bounds are shortened by it because the models' recovery arcs contain it too. Each model SDC states its insertion delays in its header. For the frozen and the ECO database of release 1.2.2 (``flow/views.sh`` on ``build/flow/final.odb`` and on ``build/eco/final.odb``, run record r25) they are as follows, and the area-recovered database's views give the ECO database's figures within a picosecond:
+The netlist SDC serves the netlist alone, because its reference pins do not exist in the models. The models' arcs start at the clock ports, so they contain the clock tree's insertion delay. Each model SDC therefore gives the budgets with a plain ``-clock`` and moves them by the mean clock arrival at the registers at its corner, with the port driving cells in place. An input delay grows and an output delay shrinks by that amount, and the reset bounds are shortened by it because the models' recovery arcs contain it too. Each model SDC states its insertion delays in its header. For the frozen and the ECO database of release 1.2.2 (``flow/views.sh`` on ``build/flow/final.odb`` and on ``build/eco/final.odb``, run records r25 and r27, whose databases are byte for byte the same) they are as follows, and the area-recovered database's views give the ECO database's figures within a picosecond:
 
 .. list-table::
    :header-rows: 1

@@ -326,3 +326,13 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 0
      - 558,950 frozen, 576,119 ECO, 543,184 area, 517,216 tree
      - 37,359 frozen, 38,410 ECO, 33,872 area, 33,964 tree
+   * - :doc:`r27_release` (release 1.2.2, one clean sign-off; hold buffers beside SRAM pins)
+     - 15d39ef, clean clone
+     - whole sign-off of the four databases, SIGNOFF PASS on each
+     - +0.043 frozen, +0.282 ECO, +0.285 area, +0.616 tree
+     - 0
+     - +0.052 frozen, +0.020 ECO, +0.020 area, +0.063 tree
+     - 0
+     - 0
+     - 558,950 frozen, 576,119 ECO, 543,184 area, 516,620 tree
+     - 37,359 frozen, 38,410 ECO, 33,872 area, 33,944 tree

@@ -31,19 +31,19 @@ fpr_engine_area,timed_endpoints,15510
 fpr_engine_area,wire_length_um,2.05788e+06
 fpr_engine_clock,bench_row_cycles,524
 fpr_engine_clock,bench_settle_ext_cycles,10
-fpr_engine_clock,cell_area_um2,517216
+fpr_engine_clock,cell_area_um2,516620
 fpr_engine_clock,core_area_um2,2.92185e+06
 fpr_engine_clock,die_area_um2,2.99799e+06
 fpr_engine_clock,excepted_endpoints,1224
 fpr_engine_clock,exceptions,8
-fpr_engine_clock,hold_slack_ns,0.062882
+fpr_engine_clock,hold_slack_ns,0.063214
 fpr_engine_clock,max_delays_ns,66.04
 fpr_engine_clock,period_ns,8.68
-fpr_engine_clock,power_mw,15.5753
-fpr_engine_clock,setup_slack_ns,0.555212
+fpr_engine_clock,power_mw,15.5234
+fpr_engine_clock,setup_slack_ns,0.615742
 fpr_engine_clock,synth_cells,28560
 fpr_engine_clock,timed_endpoints,15510
-fpr_engine_clock,wire_length_um,2.06597e+06
+fpr_engine_clock,wire_length_um,2.04626e+06
 fpr_engine_eco,bench_row_cycles,524
 fpr_engine_eco,bench_settle_ext_cycles,10
 fpr_engine_eco,cell_area_um2,576119

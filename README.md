@@ -2,7 +2,7 @@
 
 `fpr_engine` is the TFT fingerprint-panel readout engine of a display-integrated sensor controller, in IHP SG13G2 at 115.2 MHz. It sequences the gate lines of a 512 x 768 active-matrix panel, starts the AFE's conversions and turns each row burst into a corrected row of 12-bit pixels at four samples a cycle: dark and per-column baseline subtraction, per-pixel gain and a causal leakage filter across neighbouring columns whose weights adapt by sign-error feedback against shielded reference columns. It holds eight SRAM macros and, in its rebuilt-tree database, about 33,700 placed cells in an L-shaped outline around the AFE's ADC bank.
 
-**Status: release 1.2.2 (commit 506b634, run record r25) is not complete: the frozen, ECO and area-recovered databases have SIGNOFF PASS, and the rebuilt-tree database has SIGNOFF FAIL on the electrical check, with two inputs of one map-cache SRAM over their slew limit at the slow corner (`A_DIN[29]` 0.976 ns and `A_ADDR[1]` 0.678 ns against 0.595 ns). Release 1.2.1 (commit d2d8049, run record r22) is the last release signed off on all four databases, and it does not carry the control reset's mend. Release 1.3 is not released.** Release 1.2.2 mends the control reset (specification, section Clocks and resets; interface, section Resets): its assertion reaches the core through a two-stage `core_clk` synchronizer, and the registers that the core reads clear at an `axil_clk` edge after it. The RTL changed at commit 9ef4c5a for the first time since its freeze, so the frozen database was laid out again with the same flow, outline, pins and pin order, and the ECO, area-recovered and rebuilt-tree databases were rebuilt on it. On the new layout two stages needed a fix, made before any of their databases was released: the kit-update repair now strengthens the slow drivers of paths that miss on extraction, and the area recovery moves a tie whose load no tie with room reaches within 50 um next to that load. Run r25 is one `make signoff` in a fresh clone, begun at commit 45dbe84, which built the frozen database and signed it off; the kit-update repair and every stage after it then ran again at commit 506b634 in the same build folder, where make kept the frozen flow, the kit update and the ban step because their inputs had not changed. A single clean `make signoff` of commit 506b634 has not been run.
+**Status: release 1.2.2 (commit 15d39ef, run record r27) is signed off: one clean `make signoff` of that commit gave SIGNOFF PASS on the frozen, ECO, area-recovered and rebuilt-tree databases, and every own check passed. Release 1.3 is not released.** Release 1.2.2 mends the control reset (specification, section Clocks and resets; interface, section Resets): its assertion reaches the core through a two-stage `core_clk` synchronizer, and the registers that the core reads clear at an `axil_clk` edge after it. The RTL changed at commit 9ef4c5a for the first time since its freeze, so the frozen database was laid out again with the same flow, outline, pins and pin order, and the ECO, area-recovered and rebuilt-tree databases were rebuilt on it. On the new layout three stages needed a fix, made before any of their databases was released: the kit-update repair now strengthens the slow drivers of paths that miss on extraction, the area recovery moves a tie whose load no tie with room reaches within 50 um next to that load (run record r25), and the clock-tree ECO puts a hold buffer in front of an SRAM pin beside that pin, not at the macro's origin, from where it drove round the macro (run record r27). Run r27 is one `make signoff` of commit 15d39ef in a fresh clone; its frozen, ECO and area-recovered DEFs are byte for byte those of run r25.
 
 Release 1.3 adds two databases, the spare-cell base and the metal-only change of the register file's revision 1.3 on that base. Both were built at commit 7071f40 on release 1.2.1's rebuilt-tree database, before the control-reset change, where both had SIGNOFF PASS and met every target of their specification sections (run records r23 and r24, with the stages of commit 0b68537). Their stages and the metal change's RTL and testbench patches stay in the tree, outside `make signoff` and CI, and have not been run on release 1.2.2. `make metal_function` runs the patched testbench on the patched current RTL (the RTL patch is rebased onto the control-reset change).
 
@@ -11,7 +11,7 @@ Releases 1.0 (commit bd65375, run record r14), 1.1 (commit 2e8ac18, r16), 1.2 (c
 - The **frozen database** is the flow's final database (`build/flow/final.odb`), built with the installed kit. The kit-update ECO starts from it. The RTL was frozen at commit b3cc6c5 and has changed once since, at commit 9ef4c5a, for the control reset; the outline is fixed at 2120.64 x 1413.72 um (2,997,986 um2).
 - The **ECO database** (`build/eco/final.odb`) starts from the frozen final database and takes the foundry's late kit update by scripted ECO stages. The update is applied by script (`make kit`) to a copy of the installed kit in the build folder, and the installed kit is left untouched, so that the frozen database still builds. The outline, the pins, their order and the macros stay as frozen.
 - The **area-recovered database** (`build/area/final.odb`) starts from the ECO database and shares tie cells: each kept tie holds up to 8 loads of the same constant within 50 um (specification, section Area recovery). It removes 4,538 of the 5,385 tie cells and moves 3 ties, whose loads no tie with room reached within 50 um, next to those loads (one of them on an SRAM's BIST clock pin); it changes no other cell, place or clock net. Only the tie nets that gained loads or moved are routed again. It uses the updated kit.
-- The **rebuilt-tree database** (`build/clock/final.odb`) starts from the area-recovered database and builds both clock trees again for power (specification, section Clock power): `sg13g2_buf_8` trunk buffers every 300 um and `sg13g2_buf_4` leaves of up to 8 sinks in place of the frozen flow's `sg13g2_buf_16` trees, no dummy loads, and the gated branches balanced by `sg13g2_buf_2` delays at their heads. The macros hang on taps that no wire must take round a macro, the leads are measured as the clock-tree check measures them, and each repair round strengthens the tree buffers that extraction finds slow. In run r25 it removes the 1,346 tree buffers and dummy loads and the 128 released hold buffers that the new tree leaves spare, adds 1,052 tree buffers and 456 hold buffers, and moves no released cell. It checks hold at the fast and typical corners each alone, as sign-off times them. It uses the updated kit.
+- The **rebuilt-tree database** (`build/clock/final.odb`) starts from the area-recovered database and builds both clock trees again for power (specification, section Clock power): `sg13g2_buf_8` trunk buffers every 300 um and `sg13g2_buf_4` leaves of up to 8 sinks in place of the frozen flow's `sg13g2_buf_16` trees, no dummy loads, and the gated branches balanced by `sg13g2_buf_2` delays at their heads. The macros hang on taps that no wire must take round a macro, the leads are measured as the clock-tree check measures them, and each repair round strengthens the tree buffers that extraction finds slow. In run r27 it removes the 1,346 tree buffers and dummy loads and the 127 released hold buffers that the new tree leaves spare, adds 1,050 tree buffers and 457 hold buffers, and moves no released cell. It checks hold at the fast and typical corners each alone, as sign-off times them. It uses the updated kit.
 - The **spare-cell base** (`build/spare/final.odb`, release 1.3, built at commit 7071f40 on release 1.2.1's rebuilt tree) adds 44 spare groups to the rebuilt-tree database, for functional fixes in the metal layers alone (specification, section Spare cells): 660 spare cells (two-input gates, inverters, a mux, an AOI and an OAI, drive-2 buffers, scan flops with reset and an antenna diode in every group) and 220 ties, in free row sites clear of other nets' routed Metal1 and Via1, with every input tied low and every output open. No released cell moves, and only the tie nets are new wiring.
 - The **metal-change database** (`build/metal/final.odb`, release 1.3, built at commit 7071f40) carries revision 1.3 of the register file (interface, section Revision 1.3: STATUS.QUIET_WAIT and STATUS_IRQ.AFE_READY) on the spare base, mapped onto 31 spares and routed on Metal1 to Metal5 alone, with every cell, fill cell and TopMetal shape of the base kept. The RTL and testbench changes are patches in `eco/metal/` that make applies to copies.
 
@@ -21,12 +21,12 @@ The layout of the rebuilt-tree database (the others are `runs/layout_area.png`, 
 
 ## Targets and results
 
-The first four databases' figures come from run r25 (release 1.2.2, commit 506b634), in `runs/signoff.csv` (rows `fpr_engine`, `fpr_engine_eco`, `fpr_engine_area` and `fpr_engine_clock`), except where a row names another run. The spare base's and the metal change's columns are release 1.3's, built on release 1.2.1's layout, before the control-reset change, with the stages of commit 0b68537 (run records r23 and r24, rows `fpr_engine_spare` and `fpr_engine_metal`); they were not rebuilt on release 1.2.2 and are not comparable with the other columns cell for cell. The rebuilt-tree figures move from one clean rebuild to the next, because OpenROAD's router depends on the order in which the database stores its cells (run record r19): on release 1.2.1, two rebuilds from DEF-equal area-recovered databases ended within 1 ps of setup, 0.4 ps of fast-corner and 0.8 ps of typical-corner hold, and 12 ps of register skew of each other (run record r22). Each rebuild times its own final extraction at each corner alone and mends what misses the hold targets there, so read the hold and setup figures' last digit as good to about 3 ps, and the skew to about 0.02 ns. Testbench, coverage and mutant figures come from run r25's frozen sign-off; the RTL last changed at commit 9ef4c5a. Runs are recorded in [runs/](runs/index.rst).
+The first four databases' figures come from run r27 (release 1.2.2, commit 15d39ef, one clean `make signoff`; the frozen, ECO and area-recovered databases are byte for byte those of run r25), in `runs/signoff.csv` (rows `fpr_engine`, `fpr_engine_eco`, `fpr_engine_area` and `fpr_engine_clock`), except where a row names another run. The spare base's and the metal change's columns are release 1.3's, built on release 1.2.1's layout, before the control-reset change, with the stages of commit 0b68537 (run records r23 and r24, rows `fpr_engine_spare` and `fpr_engine_metal`); they were not rebuilt on release 1.2.2 and are not comparable with the other columns cell for cell. The rebuilt-tree figures move from one clean rebuild to the next, because OpenROAD's router depends on the order in which the database stores its cells (run record r19): on release 1.2.1, two rebuilds from DEF-equal area-recovered databases ended within 1 ps of setup, 0.4 ps of fast-corner and 0.8 ps of typical-corner hold, and 12 ps of register skew of each other (run record r22). Each rebuild times its own final extraction at each corner alone and mends what misses the hold targets there, so read the hold and setup figures' last digit as good to about 3 ps, and the skew to about 0.02 ns. Testbench, coverage and mutant figures come from run r27's frozen sign-off; the RTL last changed at commit 9ef4c5a. Runs are recorded in [runs/](runs/index.rst).
 
 | Target | Limit | Frozen database | ECO database (updated kit) | Area-recovered database (updated kit) | Rebuilt-tree database (updated kit) | Spare base (updated kit; release 1.3, run r23 on release 1.2.1's layout) | Metal change (updated kit; release 1.3, run r24 on release 1.2.1's layout) |
 |---|---|---|---|---|---|---|---|
-| Core clock, setup at the slow corner (1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty) | 8.68 ns, slack >= 0 | +0.043 ns (typical +1.507, fast +2.318) | +0.282 ns (typical +1.624, fast +2.366) | +0.285 ns (typical +1.626, fast +2.367) | +0.555 ns (typical +1.815, fast +2.502) | +0.579 ns (typical +1.818, fast +2.532) | +0.579 ns (typical +1.819, fast +2.532); at least +0.30 ns (metal change) |
-| Hold at slow, typical and fast, 50 ps uncertainty | slack >= 0 | +0.088, +0.078, +0.052 ns | +0.115, +0.081, +0.020 ns | +0.104, +0.072, +0.020 ns | +0.161, +0.106, +0.063 ns | +0.165, +0.103, +0.062 ns | +0.163, +0.103, +0.055 ns; at least +0.040 ns (metal change) |
+| Core clock, setup at the slow corner (1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty) | 8.68 ns, slack >= 0 | +0.043 ns (typical +1.507, fast +2.318) | +0.282 ns (typical +1.624, fast +2.366) | +0.285 ns (typical +1.626, fast +2.367) | +0.616 ns (typical +1.840, fast +2.519) | +0.579 ns (typical +1.818, fast +2.532) | +0.579 ns (typical +1.819, fast +2.532); at least +0.30 ns (metal change) |
+| Hold at slow, typical and fast, 50 ps uncertainty | slack >= 0 | +0.088, +0.078, +0.052 ns | +0.115, +0.081, +0.020 ns | +0.104, +0.072, +0.020 ns | +0.164, +0.108, +0.063 ns | +0.165, +0.103, +0.062 ns | +0.163, +0.103, +0.055 ns; at least +0.040 ns (metal change) |
 | Shift mode, 25 MHz, setup and hold | slack >= 0 | +27.71 ns, +0.052 ns | +27.56 ns, +0.020 ns | +27.55 ns, +0.020 ns | +27.65 ns, +0.063 ns | +27.85 ns, +0.062 ns | +27.28 ns, +0.055 ns |
 | Row at four samples, first AFE beat to last image beat | <= 544 cycles | 524 cycles (bench `test=workload`) | 524 cycles (same RTL); `equiv` and `gatesim` pass on the ECO netlist | 524 cycles (same RTL); `equiv` and `gatesim` pass | 524 cycles (same RTL); `equiv` and `gatesim` pass | 524 cycles (same RTL); `equiv` and `gatesim` pass | 524 cycles (patched bench `test=workload`); `equiv` with the patched synthesis and `gatesim` pass |
 | Reference sample to `gate_settle_ext` | <= 12 cycles | 10 cycles (bench `test=workload`) | 10 cycles (same RTL) | 10 cycles (same RTL) | 10 cycles (same RTL) | 10 cycles (same RTL) | 10 cycles (patched bench) |
@@ -34,20 +34,20 @@ The first four databases' figures come from run r25 (release 1.2.2, commit 506b6
 | Outline (bounding box) | at most 2,998,000 um2, fixed at RTL freeze | 2120.64 x 1413.72 um, 2,997,986 um2 | kept exactly (`frozen` check) | kept exactly (`frozen` check) | kept exactly (`frozen` check) | kept exactly (`frozen` check) | kept exactly (`frozen` check) |
 | Ports, pins, pin order | as frozen | AFE and gate-driver order in the integration notes | kept exactly (`frozen` check, `pin_table`) | kept exactly (`frozen` check, `pin_table`) | kept exactly (`frozen` check, `pin_table`) | kept exactly (`frozen` check, `pin_table`) | kept exactly (`frozen` check, `pin_table`) |
 | Clock tree, placement, logic | as released (area recovery); logic (tree rebuild) |  |  | kept against the ECO database (`frozen` check), the 4,538 removed and 3 moved ties listed | logic kept against the area-recovered database (`frozen` check); tree rebuilt, no released cell moved | clock tree, placement and logic kept against the rebuilt tree (`frozen` check), the 88 spare flops excepted | every cell, fill cell and TopMetal shape kept against the spare base (`base_layers`, `layers` TopVia1 and TopMetal1) |
-| Placed cells | about 32,000, ceiling 64,000 | 37,359, 558,950 um2 of cells | 38,410, 576,119 um2 of cells | 33,872, 543,184 um2 of cells | 33,964, 517,216 um2 of cells | 34,474, 525,071 um2 of cells, 660 of them spares and 220 spare ties | 34,474, 525,071 um2 of cells, 31 spares in use (`spare_reach`) |
+| Placed cells | about 32,000, ceiling 64,000 | 37,359, 558,950 um2 of cells | 38,410, 576,119 um2 of cells | 33,872, 543,184 um2 of cells | 33,944, 516,620 um2 of cells | 34,474, 525,071 um2 of cells, 660 of them spares and 220 spare ties | 34,474, 525,071 um2 of cells, 31 spares in use (`spare_reach`) |
 | Tie cells, largest fanout, farthest load | at most 8 loads within 50 um (area recovery) | 4,049, one load each | 5,385 (39,082 um2), 1, 104.9 um | 847 (6,147 um2), 8, 49.9 um (`tie_rule`) | 847, 8, 49.9 um (`tie_rule`) | 1,070 (850 and 220 spare ties), 8, 50.0 um (`tie_rule`) | 1,070, 8, 50.0 um, 5 emptied ties accepted by name (`tie_rule`) |
 | Banned instances of the kit update | zero after the ECO | 6,753 counted against the updated kit (the ECO's 1,336 replaced `a22oi_1`, 560 delay cells and 4,857 drive-1 buffers and inverters); the installed kit allows them | 0 (`banned_cells`) | 0 | 0 | 0 | 0 |
-| Hold buffers | under 8% of cell area (2.5% before the update) | 1.64% (562 hold cells, 560 of them delay cells, `hold_area`) | 0.37% (232 buffers, no delay cell) | 0.39% (the same 232 buffers) | 0.99% (560 buffers, no delay cell: 128 of the 232 removed, 456 added) | the same 408 (`base_compare`) | the same 408, and 3 spare `buf_2` as hold delay |
-| Macro clock lead over the registers | 0.35 to 0.85 ns at slow | 0.530 to 0.791 ns | 0.514 to 0.794 ns (`clock_tree`) | 0.515 to 0.793 ns | 0.482 to 0.675 ns (`clock_tree` PASS) | 0.465 to 0.602 ns (`clock_tree` PASS) | 0.465 to 0.602 ns (`clock_tree` PASS) |
-| Clock skew, insertion delay, clock slew, `core_clk` (sign-off's) | skew at most 0.50 ns (tree rebuild), clock-pin slew at most 150 ps | 0.77 ns, 2.04 ns, 88 ps | 0.82 ns, 2.09 ns, 94 ps | 0.82 ns, 2.09 ns, 95 ps | 0.40 ns, 2.27 ns, 96 ps | 0.40 ns, 2.26 ns (`clock_tree` mean), 126 ps | 0.40 ns, 2.26 ns (`clock_tree` mean), 126 ps |
+| Hold buffers | under 8% of cell area (2.5% before the update) | 1.64% (562 hold cells, 560 of them delay cells, `hold_area`) | 0.37% (232 buffers, no delay cell) | 0.39% (the same 232 buffers) | 0.99% (562 buffers, no delay cell: 127 of the 232 removed, 457 added) | the same 408 (`base_compare`) | the same 408, and 3 spare `buf_2` as hold delay |
+| Macro clock lead over the registers | 0.35 to 0.85 ns at slow | 0.530 to 0.791 ns | 0.514 to 0.794 ns (`clock_tree`) | 0.515 to 0.793 ns | 0.483 to 0.670 ns (`clock_tree` PASS) | 0.465 to 0.602 ns (`clock_tree` PASS) | 0.465 to 0.602 ns (`clock_tree` PASS) |
+| Clock skew, insertion delay, clock slew, `core_clk` (sign-off's) | skew at most 0.50 ns (tree rebuild), clock-pin slew at most 150 ps | 0.77 ns, 2.04 ns, 88 ps | 0.82 ns, 2.09 ns, 94 ps | 0.82 ns, 2.09 ns, 95 ps | 0.39 ns, 2.27 ns, 96 ps | 0.40 ns, 2.26 ns (`clock_tree` mean), 126 ps | 0.40 ns, 2.26 ns (`clock_tree` mean), 126 ps |
 | Lane centres from the notch corner | within 635 um | 313, 319, 438, 605 um (`check_floorplan`) | 314, 319, 437, 607 um | 315, 320, 440, 607 um | 315, 320, 439, 606 um | 311, 299, 443, 600 um | 311, 299, 443, 600 um |
 | Signal routing Metal1 to Metal5, grid on Metal5 and TopMetal1 | | 0 router violations, nothing above Metal5 | same | same | same | same | same |
-| Slew, capacitance, fanout | Liberty limits | no miss | no miss | no miss | **missed**: 2 SRAM inputs over the slew limit at slow (`u_map_cache/u_ram_1` `A_DIN[29]` 0.976 ns, `A_ADDR[1]` 0.678 ns, limit 0.595 ns), `A_DIN[29]` 0.584 ns at typical (limit 0.476 ns) | no miss | no miss |
+| Slew, capacitance, fanout | Liberty limits | no miss | no miss | no miss | no miss | no miss | no miss |
 | Static IR drop | 3% per rail | 0.10%, fed at the TopMetal1 strap ends | 0.10% | 0.10% | 0.08% | 0.095% | 0.095% |
 | DRC (main and extra rules), LVS | clean | clean | clean | clean | clean | clean | clean |
-| Power, workload run | reported; at least 3.0 mW below the area-recovered database (tree rebuild) | 19.38 mW | 19.79 mW (leakage 10.1 uW) | 19.81 mW (leakage 9.9 uW) | 15.58 mW (leakage 8.9 uW) | 15.17 mW (leakage 8.99 uW) | 15.19 mW (leakage 8.99 uW) |
-| Clock-network power at the workload (sign-off's `clock_power_mw`) | at least 40% below the area-recovered database (tree rebuild) |  | 9.012 mW | 9.018 mW | 4.738 mW (-47.5%) | 4.448 mW | 4.455 mW |
-| Clock-tree buffers and dummy loads |  |  |  | 1,346 | 1,052 | 1,029 | 1,029 |
+| Power, workload run | reported; at least 3.0 mW below the area-recovered database (tree rebuild) | 19.38 mW | 19.79 mW (leakage 10.1 uW) | 19.81 mW (leakage 9.9 uW) | 15.52 mW (leakage 8.92 uW) | 15.17 mW (leakage 8.99 uW) | 15.19 mW (leakage 8.99 uW) |
+| Clock-network power at the workload (sign-off's `clock_power_mw`) | at least 40% below the area-recovered database (tree rebuild) |  | 9.012 mW | 9.018 mW | 4.730 mW (-47.5%) | 4.448 mW | 4.455 mW |
+| Clock-tree buffers and dummy loads |  |  |  | 1,346 | 1,050 | 1,029 | 1,029 |
 | Line and branch coverage | 90% each | 99.6% and 98.7% | same RTL | same RTL | same RTL | same RTL | 99.6% and 98.6% on the patched RTL |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | same RTL | same RTL | same RTL | same RTL | 29 of 30, 18 of 20 on the patched RTL |
 
@@ -57,7 +57,7 @@ Against the ECO database, the area-recovered database of run r25 has 4,538 fewer
 
 ### What the rebuilt tree saved
 
-This section gives release 1.2.1's tree (run records r18 to r22). Release 1.2.2's tree (run r25, which failed sign-off on slew) took 4.738 mW against 9.018 mW (47.5% less) and 15.58 mW against 19.81 mW in all.
+This section gives release 1.2.1's tree (run records r18 to r22); `make clock_report` has not been run on release 1.2.2. Release 1.2.2's tree (run r27) takes 4.730 mW against the area-recovered database's 9.018 mW (47.5% less) and 15.52 mW against 19.81 mW in all (4.28 mW less), so the 40% and 3.0 mW targets are met on it too.
 
 Against the area-recovered database, the clock network takes 4.448 mW instead of 9.17 mW at the workload (51.5% less), and the block 15.17 mW instead of 19.87 mW (4.71 mW less). The 40% and 3.0 mW targets are met, and so is the specification's expectation of about 4.6 mW. Release 1.2's first rebuilt tree took 4.71 mW and 15.42 mW (run record r18); release 1.2.1's tree puts a `buf_2` instead of a `buf_4` wherever a branch is delayed in front of one pin. Before and after, from sign-off's instance power and extraction (`make clock_report`) and sign-off's figures:
 
@@ -82,7 +82,7 @@ The clock gates, the registers and the macros stay where they were released, and
 
 ### Changed instances of the ECOs
 
-`make eco_changes`, `make area_changes` and `make clock_changes` compare the final DEFs of each ECO with its start and give each change the reason recorded by the stage that made it (`build/eco/reports/changed_instances.tsv`, `build/area/reports/changed_instances.tsv`, `build/clock/reports/changed_instances.tsv`, fill left out; moves with their distance). Release 1.2.1, run r22 (run record r25 gives release 1.2.2's):
+`make eco_changes`, `make area_changes` and `make clock_changes` compare the final DEFs of each ECO with its start and give each change the reason recorded by the stage that made it (`build/eco/reports/changed_instances.tsv`, `build/area/reports/changed_instances.tsv`, `build/clock/reports/changed_instances.tsv`, fill left out; moves with their distance). Release 1.2.1, run r22 (run records r25 and r27 give release 1.2.2's):
 
 | Change | Ban | Setup | Hold | Electrical | Antenna | Tie | Clock tree | Total |
 |---|---|---|---|---|---|---|---|---|
@@ -107,19 +107,18 @@ Closed:
 - The kit update (`make kit`) and the ECO (`make eco`): every banned instance replaced, timing and electrical repair on extraction with the updated rules, the slow drivers of paths that miss on extraction made stronger before the resizer runs (`eco/slow_drivers.tcl`, run record r25), incremental routing, antenna repair, fill and GDS, with the outline, pins, pin order and macros kept.
 - The area-recovery ECO (`make area_eco`): the tie sharing rule derived in the specification, section Area recovery (8 loads from the Liberty fanout limit, 50 um from a simulated glitch bound), 4,538 tie cells removed and 3 moved next to loads that no tie with room reached (release 1.2.1: 4,545 removed, none moved), incremental routing of the changed tie nets, antenna repair, fill and GDS, with the outline, pins, pin order, macros, clock tree, placement and logic kept against the released ECO database.
 - The clock-tree ECO (`make clock_eco`): the released tree measured and split by power, level and origin (`scripts/clock_report.py`), the plan in the specification, section Clock power, the tree rebuilt with `buf_8` trunks, `buf_4` leaves and `buf_2` delays, balanced on an estimate whose clock wire takes the extracted 0.189 fF per um, the macros hung on taps that need no wire round a macro and held at their lead by the clock-tree check's own measure, slow tree buffers strengthened on each extraction, setup and hold repaired on extraction in up to six rounds with the port budgets read as sign-off reads them and hold timed at the fast and typical corners each alone after each extraction (`eco/corner_hold.tcl`), hold buffers in front of SRAM pins placed beside the pin, the released hold buffers that the new tree leaves spare removed in a session of its own (`eco/clock_spare.tcl`, run record r21), incremental routing, antenna repair, fill and GDS, with the outline, pins, pin order, macros and logic kept against the area-recovered database. `make clock_paths` traces the tree's paths on the estimate and on extraction through the stage's databases (run record r19 on release 1.2's stage: the leads were measured against sign-off's budget mean, and taps across the SRAM rows and a clock wire 14% light made extraction 0.35 ns later than the estimate).
-- (Release 1.2.1, superseded in function by 1.2.2's RTL.) Release 1.2.1's targets for the rebuilt-tree database, from one clean `make signoff` (run record r22, status 0): every macro lead within 0.40 to 0.80 ns (0.465 to 0.602 ns); register skew 0.40 ns, at most 0.50 ns, with the stage's last estimate and extraction 0.06 ns apart; clock network 4.448 mW and 15.166 mW in all, under release 1.2's 4.707 and 15.416 mW; setup +0.575 ns, over +0.413 ns; hold +0.165, +0.103 and +0.062 ns, over +0.151, +0.101 and +0.060 ns; shift mode met; 408 hold buffers, under 442; the tie rule, zero banned cells, IR drop, DRC and LVS as in release 1.2, and the [frozen] keep list `ports, pins, pin_order, outline, logic`.
+- Release 1.2.2's targets for the rebuilt-tree database, from one clean `make signoff` of commit 15d39ef (run record r27), all four databases with SIGNOFF PASS: every macro lead within 0.40 to 0.80 ns (0.483 to 0.670 ns); register skew 0.39 ns, at most 0.50 ns; clock network 4.730 mW, 47.5% below the area-recovered database's 9.018 mW, and 15.52 mW in all, 4.28 mW below; setup +0.616 ns; hold +0.164, +0.108 and +0.063 ns; shift mode met; no slew, capacitance or fanout miss; 562 hold buffers (0.99%); the tie rule, zero banned cells, IR drop, DRC and LVS, and the [frozen] keep list `ports, pins, pin_order, outline, logic`.
+- Release 1.2.1 (commit d2d8049, RTL before the control-reset change), from one clean `make signoff` (run record r22, status 0): every macro lead within 0.40 to 0.80 ns (0.465 to 0.602 ns); register skew 0.40 ns, at most 0.50 ns, with the stage's last estimate and extraction 0.06 ns apart; clock network 4.448 mW and 15.166 mW in all, under release 1.2's 4.707 and 15.416 mW; setup +0.575 ns, over +0.413 ns; hold +0.165, +0.103 and +0.062 ns, over +0.151, +0.101 and +0.060 ns; shift mode met; 408 hold buffers, under 442; the tie rule, zero banned cells, IR drop, DRC and LVS as in release 1.2, and the [frozen] keep list `ports, pins, pin_order, outline, logic`.
 - Release 1.3's spare-cell base (`make spare_eco`), built at commit 7071f40 on release 1.2.1's rebuilt tree in the working build and not rebuilt on release 1.2.2: the plan in the specification, section Spare cells (mix, count, places and the allowances derived from the area recovery's cost per pF of wire), reviewed before the change was mapped (review table, DR18 to DR31), 44 groups of 15 spares and 5 ties packed into free sites clear of other nets' routed Metal1 and Via1, every input tied within the tie rule, SIGNOFF PASS with the [frozen] keep list `ports, pins, pin_order, outline, clock_tree, placement, logic` (the 88 spare flops excepted, with the reason), every slack within 5.1 ps of the rebuilt tree's, +0.4 uW of clock and +1.5 uW of total power, the same 408 hold buffers, and every own check, the largest distance from a logic cell to a group 236.2 um against the stated 240 um (run record r23).
 - Release 1.3's metal-only change of revision 1.3 (`make metal_eco`), built at commit 7071f40 in the working build and not rebuilt on release 1.2.2: the interface revision, the RTL and testbench patches applied by make to copies with a design description of their own, the netlist patch onto 31 spares by query with clock leaves, hold buffers and scan neighbours chosen by timing, routing on Metal1 to Metal5 only, the emptied ties accepted by name, and the metal database's own scan chains. SIGNOFF PASS, with equivalence against the patched RTL's synthesis, the patched testbench on the RTL and both netlists, coverage and mutants on the patched RTL, and the [frozen] keep list `ports, pins, pin_order, outline, base_layers` with `layers` TopVia1 and TopMetal1. Setup +0.580 ns at the slow corner and hold +0.163, +0.103 and +0.055 ns in both modes, against floors of +0.30 and +0.040 ns; every own check passed (run record r24).
 - The hand-off views of all four databases (`make views`): GDS, LEF with clock ports USE CLOCK and antenna areas, Liberty at three corners each written in a session of its own, netlist, SPEF, and SDC for the netlist and for the timing models; the pin table in the integration notes.
-- The project's own checks on all four databases (floorplan and frozen macros, lanes, cell count, hold area, clock tree with the macro leads, banned cells, pin table, tie rule, scan flush through every chain, the control reset's clear paths, worst paths) and on the RTL (four-state reset check, control-reset bench, control-reset paths), all run by `make signoff`.
+- The project's own checks on all four databases (floorplan and frozen macros, lanes, cell count, hold area, clock tree with the macro leads, banned cells, pin table, tie rule, scan flush through every chain, the control reset's clear paths, worst paths) and on the RTL (four-state reset check, control-reset bench, control-reset paths), all run by `make signoff` and passing on release 1.2.2 (run record r27).
 - The control reset's assertion (specification, section Clocks and resets; interface, section Resets): the sequencer follows `axil_rst_n` through a two-stage `core_clk` synchronizer, from whose output it starts no frame, discards no row and issues no command, and the registers that the core reads clear from a control-domain register that samples that output, so they change only at an `axil_clk` edge after the core has stopped following them. A LOAD_WEIGHTS that waits when the reset comes still loads, from WEIGHT_INIT as it stands. Three checks of it, each seen to fail on the RTL before the mend: `make control_reset` (a directed bench that asserts the reset in each cycle from h to h + 6 around a frame start), `make reset_paths` (every `core_clk` register input that the assertion reaches with no `core_clk` register between) and `scripts/clear_paths.tcl` (the clear's paths through the cleared registers' clear arcs, timed at the slow and fast corners on each database). All three pass on the release (run record r25).
 - The interface document brought to the design: `afe_samples` changes in the cycle before a line's first strobe, a burst closes BURST_TIMEOUT + 1 cycles after `afe_convert`, and LOAD_WEIGHTS loads at the next `afe_convert` with WEIGHT_INIT as it stands then. Nine gaps closed: the gate-off count over a change of GATE_OFF_INTERVAL, a map error inside a frame and the STOP that waits for its end, the rows discarded at a frame start and at an abort, read-back of RW fields, the cycle from which the quiet wait counts, the cycle that raises the enables, a beat in the cycle of `afe_convert`, and START with STOP in one write.
 - The revision 1.3 testbench patch judges the burst timeout, the end of the quiet wait and AFE_READY's `irq` in one cycle, with a directed case of the 128th beat at the timeout's last cycle and the one after (run record r26).
 
 Open:
 
-- The rebuilt-tree database of release 1.2.2 fails sign-off's electrical check: `u_map_cache/u_ram_1.u_macro` pins `A_DIN[29]` (0.976 ns) and `A_ADDR[1]` (0.678 ns) exceed the SRAM's 0.595 ns slew limit at the slow corner, and `A_DIN[29]` its 0.476 ns limit at the typical corner. The clock-tree stage's last repair round began with one slew miss, and no extraction after that round judged slew again before the stage ended. Not mended: the stage needs its rounds to repeat until extraction shows no slew miss, and a new run of the stage (about 90 minutes) and its sign-off. Every other item of that sign-off passed (29 of 30), and so did every own check. Rebuilt tree, run r25: setup +0.555 ns, hold +0.161, +0.106, +0.063 ns, register skew 0.40 ns, clock network 4.738 mW (47.5% below the area-recovered database's 9.018 mW), 15.58 mW in all (4.23 mW below), 560 hold buffers.
-- Release 1.2.2 was not built by one clean `make signoff` of its commit: run r25 began at commit 45dbe84 and ran again from the kit-update repair at commit 506b634 in the same build folder, where make kept the frozen flow, the kit update and the ban step, whose inputs had not changed.
 - Release 1.3 has not been released. Its spare base and metal change were built on release 1.2.1's rebuilt tree, before the control-reset change, and have not been built on release 1.2.2; their stages and patches stay in the tree outside `make signoff` and CI. The patched testbench passes on the patched current RTL (`make metal_function`).
 - The control reset's directed bench (`make control_reset`) drives constant map and AFE data and asserts the reset 1 ns after a core edge only, so it covers one phase of the asynchronous assertion. It is a bench of its own, not a thirteenth run of the locked testbench, which holds twelve runs. At d = 1 it requires a frame, as the interface states (the reset reaches the core after the start); a design that started no frame there would fail it.
 - `make reset_paths` is structural and reads the RTL, not the netlist: it cannot see whether a path is masked, and it does not check the layout's netlist.
@@ -133,16 +132,18 @@ Open:
 
 - The removal of spare hold buffers runs in a session of its own after the repair rounds, because in the rounds' session OpenROAD's router, which holds the routes of the rounds before, stopped on the merged nets (GRT-0703) in one trial run and crashed (signal 11) in three others, twice on its next incremental route and once in the electrical repair; the resizer's own buffer removal also refuses a buffer on a pin that a timing search went through (RSZ-0097). The merged nets are marked for the router by putting the cells beside each removed buffer back where they stand (run record r21). The cause inside OpenROAD was not looked into.
 - Hold buffers that the rounds add are not removed again when a later round leaves them spare; only the released ones are judged.
+- The clock-tree ECO's rounds ended at the sixth of six in run r27 (the trial of the same commit on run r25's area-recovered database ended at the fourth). A rebuild that still missed after the sixth would go on to sign-off with the miss, which sign-off then fails.
+- The drive given to an SRAM input after the hold buffers judges the placement estimate, which reads nets that run round a macro short. A hold buffer in front of an SRAM pin goes beside the pin, but the legalizer may move it away where the rows there are full. In run r27 no round began with a slew miss.
 - The stage does not give the same routes from two databases whose DEFs are equal. OpenROAD's router visits cells by object id, and two clean rebuilds store a few cells under other ids, so their routes differ on some nets and their figures by a few ps (run record r19). Reading the database back from its DEF would fix the ids but drops the design hierarchy that the ECO's repair relies on. The README gives the rebuilt-tree figures with the spread seen between two such rebuilds. Run twice from one database file, the stage gave byte-identical DEFs (run record r20); release 1.2's stage differed there only in the order in which the router listed a few nets' segments (r19).
 - The placement estimate still differs from extraction net by net (an RMS error of 19% in wire capacitance on the clock nets over 20 fF, and up to 80% short on nets that run round a macro). The stage therefore strengthens slow tree buffers on each extraction, and a global route was no better as the estimate (run record r19).
-- In run r25 the `axil_clk` registers of the rebuilt tree arrive 0.044 ns after the `core_clk` registers on average at the slow corner (frozen database: 0.007 ns before; release 1.2.1's rebuilt tree: 0.118 ns after). The stage delays the `axil_clk` tree on the estimate, which reads `core_clk` later than extraction does. The paths between the two clocks pass sign-off; the offset is not mended.
+- In run r27 the `axil_clk` registers of the rebuilt tree arrive 0.046 ns after the `core_clk` registers on average at the slow corner (frozen database: 0.007 ns before; release 1.2.1's rebuilt tree: 0.118 ns after). The stage delays the `axil_clk` tree on the estimate, which reads `core_clk` later than extraction does. The paths between the two clocks pass sign-off; the offset is not mended.
 - The rebuilt trees hold about twice the buffers of the least tree at a fanout of 8, because the tree builder branches its trunk in two at each level; no own tree builder was written.
 - Short hold is mended at endpoints, not by the tree itself (release 1.2.1, run r22: 4 drive-2 buffers for the slow corner and 11 for the fast and typical corners timed alone; run r25: 433 hold buffers in the first repair round after an extraction that read 0.81 ns of register skew, and 23 more in the later rounds).
 - Three mutants survive, each argued in the verification document, section Coverage and mutants, to change no port in any cycle.
 - The hand-off timing models carry no OCV derate; the model SDC carries the block's derates, and flat timing stays the reference check (integration notes, section Hand-off views).
 - Sign-off's DRC does not judge the density rules, so metal and active density is left to the chip's fill.
 - The IR-drop figure assumes that the chip feeds every TopMetal1 strap at both ends.
-- Margins are thin: setup at the slow corner is +41 ps on the frozen database, and hold at the fast corner +38 ps (frozen), +44 ps (ECO), +45 ps (area-recovered) and +62 ps (rebuilt tree). The map cache's clock lead on the frozen database is at the bar of 0.85 ns.
+- Margins are thin on release 1.2.2 (run r27): setup at the slow corner is +43 ps on the frozen database, and hold at the fast corner +52 ps (frozen), +20 ps (ECO and area-recovered, a scan-data input in the leakage estimator) and +63 ps (rebuilt tree). The map cache's clock lead on the frozen database is at the bar of 0.85 ns.
 - The tie distance bound rests on a single-aggressor glitch model (`scripts/tie_noise.py`); sign-off has no crosstalk analysis, so no glitch on the routed tie nets was computed.
 - The area recovery does not lower the total power at the workload (+11 uW in run r25, from the longer tie wiring); only leakage falls. The tree rebuild does.
 - The tie grouping is greedy: on release 1.2.1's layout it kept 834 shared ties where 673 would be the least for 8 loads a tie, and on release 1.2.2's it left two loads whose reachable ties were full, whose ties it then moved.
@@ -179,7 +180,7 @@ It runs the testbench, coverage and mutants through `signoff`, the control reset
 | `make buffer_origins`, `make tie_wire` | buffers and inverters of the frozen, ECO and area-recovered databases by origin, and the routed wire of the tie nets |
 | `make clock_paths` | the rebuilt tree's clock nets and pins on the placement estimate and on extraction, for each of the stage's databases, with the latest register paths stage by stage and what changed between the repair rounds, in `build/clock/reports/clock_paths/` |
 | `make tree_power`, `make clock_report` | the clock power of the released and the rebuilt tree before routing, at the workload's activity, and the clock network report of the area-recovered and the rebuilt-tree database from their sign-off power (after `make signoff`) |
-| `make signoff` | everything from a clean build folder: the frozen, ECO, area-recovered and rebuilt-tree databases, their four sign-offs, every own check on them and the checks of the RTL (release 1.2.1's took 134 minutes on 8 threads a tool, run record r22; run r25 took 64 minutes to the frozen database; its second part took 146 minutes, after 32 for the kit-update repair and the area recovery). The spare base and the metal change are not built here (`make spare_eco`, `make metal_eco`, `make signoff_spare`, `make signoff_metal`) |
+| `make signoff` | everything from a clean build folder: the frozen, ECO, area-recovered and rebuilt-tree databases, their four sign-offs, every own check on them and the checks of the RTL (release 1.2.1's took 134 minutes on 8 threads a tool, run record r22; run r27 took 3 hours 37 minutes, beside another run of 8 threads for its first two hours, run record r27). The spare base and the metal change are not built here (`make spare_eco`, `make metal_eco`, `make signoff_spare`, `make signoff_metal`) |
 | `make layout_image` | the layout pictures in `runs/` |
 
 Make `build/` a link to a folder outside the checkout if you want results to survive a new checkout.
