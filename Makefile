@@ -30,7 +30,8 @@ STAGE = flow/run_stage.sh
   signoff_clock worst_paths worst_paths_eco worst_paths_area worst_paths_clock \
   spare_cells spare_final spare_views spare_changes spare_eco checks_spare spare_targets signoff_spare worst_paths_spare \
   metal_sources metal_synth metal_patch metal_ties metal_route metal_final metal_views metal_changes metal_eco checks_metal \
-  metal_targets signoff_metal worst_paths_metal metal_function layout_image_metal
+  metal_targets signoff_metal worst_paths_metal metal_function layout_image_metal \
+  antenna_frozen antenna_eco antenna_area antenna_clock antenna_selftest
 
 synth:
 	@test -n "$(strip $(RTL_FILES))" || { echo "synth: no RTL files"; exit 1; }
@@ -64,12 +65,12 @@ cts: place
 	  $(OPENROAD) flow/cts.tcl
 
 route: cts
-	@$(STAGE) route $(BUILD_DIR)/8_route.odb $(BUILD_DIR)/cts.stamp flow/load.tcl flow/route.tcl -- \
+	@$(STAGE) route $(BUILD_DIR)/8_route.odb $(BUILD_DIR)/cts.stamp flow/load.tcl flow/diodes.tcl flow/route.tcl -- \
 	  $(OPENROAD) flow/route.tcl
 
 repair: route
 	@$(STAGE) repair $(BUILD_DIR)/9_repair.odb $(BUILD_DIR)/route.stamp flow/load.tcl flow/extract.tcl flow/room.tcl \
-	  flow/repair.tcl -- \
+	  flow/diodes.tcl flow/repair.tcl -- \
 	  $(OPENROAD) flow/repair.tcl
 
 # Write the final database and stream it with the kit's cell and macro layouts
@@ -95,7 +96,7 @@ kit:
 ECO_DIR := $(abspath build/eco)
 ECO_ENV = env BUILD_DIR=$(ECO_DIR) KIT_DIR=$(KIT_DIR) FROZEN_DIR=$(BUILD_DIR)
 ECO_STAGE = $(ECO_ENV) $(STAGE)
-ECO_SCRIPTS = flow/load.tcl flow/repair.tcl eco/load.tcl eco/common.tcl eco/extract.tcl
+ECO_SCRIPTS = flow/load.tcl flow/diodes.tcl flow/repair.tcl eco/load.tcl eco/common.tcl eco/extract.tcl
 
 eco_ban: final kit
 	@mkdir -p $(ECO_DIR)
@@ -375,6 +376,31 @@ CLEAR_PATHS = for corner in slow fast; do \
 scan_flush: place
 	scripts/scan_flush.sh $(BUILD_DIR)/6_place.odb $(BUILD_DIR)/scan_chains.txt $(CHECK_DIR)/scan_flush
 
+# Antenna check of a database's GDS with the macros' own metal and gates, which check_antennas does not see
+ANTENNA_GDS = scripts/antenna_gds.sh
+antenna_frozen: final
+	$(ANTENNA_GDS) $(BUILD_DIR)/final.gds $(CHECK_DIR)/antenna_frozen
+antenna_eco: eco_final
+	$(ANTENNA_GDS) $(ECO_DIR)/final.gds $(CHECK_DIR)/antenna_eco
+antenna_area: area_final
+	$(ANTENNA_GDS) $(AREA_DIR)/final.gds $(CHECK_DIR)/antenna_area
+antenna_clock: clock_final
+	$(ANTENNA_GDS) $(CLOCK_DIR)/final.gds $(CHECK_DIR)/antenna_clock
+
+# Try the antenna check on the kit's SRAM alone, which must pass, and on the same SRAM with a 200 um Metal2 wire on
+# one input and no driver, which must fail on Metal2
+antenna_selftest:
+	@dir=$(CHECK_DIR)/antenna_selftest; top=RM_IHPSG13_1P_256x48_c2_bm_bist; rm -rf $$dir; \
+	klayout -b -r scripts/antenna_selftest.py -rd out_dir=$$dir && \
+	env TOP_CELL=$$top ANTENNA_THREADS=2 $(ANTENNA_GDS) $$dir/sram.gds $$dir/sram > $$dir/sram.txt 2>&1 || \
+	  { cat $$dir/sram.txt; echo "antenna_selftest: the SRAM alone did not pass"; exit 1; }; \
+	env TOP_CELL=$$top ANTENNA_THREADS=2 $(ANTENNA_GDS) $$dir/sram_wire.gds $$dir/wire > $$dir/wire.txt 2>&1 && \
+	  { echo "antenna_selftest: the SRAM with the wire passed"; exit 1; }; \
+	grep -q "^antenna_report: FAIL:" $$dir/wire.txt && grep -q "^antenna_report: item Ant.b_Metal2 at " $$dir/wire.txt || \
+	  { cat $$dir/wire.txt; echo "antenna_selftest: the SRAM with the wire did not fail on Metal2"; exit 1; }; \
+	grep "^antenna_report: item Ant.b_Metal2" $$dir/wire.txt; \
+	echo "antenna_selftest: the SRAM alone passed and the SRAM with the wire failed"
+
 # Own checks of the frozen database, each run even when one before it fails
 checks_frozen: final
 	@status=0; \
@@ -386,6 +412,7 @@ checks_frozen: final
 	  { echo "checks_frozen: scan_flush failed"; status=1; }; \
 	$(MAKE) worst_paths || { echo "checks_frozen: worst_paths failed"; status=1; }; \
 	dir=$(BUILD_DIR); $(CLEAR_PATHS) || { echo "checks_frozen: clear_paths failed"; status=1; }; \
+	$(ANTENNA_GDS) $(BUILD_DIR)/final.gds $(CHECK_DIR)/antenna_frozen || { echo "checks_frozen: antenna_gds failed"; status=1; }; \
 	exit $$status
 
 # Own checks of a database changed by ECO, against the frozen one
@@ -409,6 +436,7 @@ define CHECKS_CHANGED
 	  { echo "$(3): scan_flush failed"; status=1; }; \
 	$(MAKE) worst_paths_$(4) || { echo "$(3): worst_paths failed"; status=1; }; \
 	dir=$(1); export KIT_DIR=$(KIT_DIR); $(CLEAR_PATHS) || { echo "$(3): clear_paths failed"; status=1; }; \
+	$(ANTENNA_GDS) $(1)/final.gds $(CHECK_DIR)/antenna_$(4) || { echo "$(3): antenna_gds failed"; status=1; }; \
 	exit $$status
 endef
 
@@ -499,7 +527,7 @@ metal_function: metal_sources kit
 	signoff run signoff/fpr_engine_metal.toml -j $(NUM_CORES) --only design,bench --out build/signoff/metal_function
 
 # Run every check of a landing
-ci: function control_reset reset_paths flow_ci early
+ci: function control_reset reset_paths antenna_selftest flow_ci early
 
 clean_flow:
 	rm -rf $(BUILD_DIR) $(KIT_DIR) $(ECO_DIR) $(AREA_DIR) $(CLOCK_DIR) $(SPARE_DIR) $(METAL_DIR)

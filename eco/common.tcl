@@ -24,6 +24,7 @@ proc source_procs {file} {
   }
 }
 source_procs [file join $flow_dir repair.tcl]
+source [file join $flow_dir diodes.tcl]
 set ::split_count 0
 
 # Extract with the updated rules and read the parasitics

@@ -1,6 +1,7 @@
 # Repair on extracted parasitics
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] diodes.tcl]
 load_stage 8_route.odb 1
 set block [ord::get_db_block]
 pad_replaced_cells
@@ -92,9 +93,12 @@ proc split_clock_nets {} {
 set ::split_count 0
 
 # Route again the nets whose pins changed or moved, then repair the antennas of the new routes
+#
+# An SRAM input that the changes left without a diode or driver beside it gets a diode first.
 proc route_changed {before} {
   global build_dir
   set block [ord::get_db_block]
+  place_macro_diodes "before routing the changes"
   set rerouted 0
   dict for {name pins} [pin_places] {
     if {[dict exists $before $name] && [dict get $before $name] eq $pins} {

@@ -1,6 +1,7 @@
 # Routing
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] diodes.tcl]
 load_stage 7_cts.odb 1
 set block [ord::get_db_block]
 pad_replaced_cells
@@ -34,7 +35,13 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 40
 repair_timing -setup -setup_margin 0.3 -repair_tns 100
 repair_timing -hold -hold_margin 0.1
+
+# Put an antenna diode beside each SRAM input, and legalize it with the repair's cells; the few that legalization moves
+# too far from their pins get a second diode, legalized with every other cell locked
+add_macro_diodes
 detailed_placement
+report_macro_diodes "after placing the diodes"
+place_macro_diodes "after the second diodes"
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repaired.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
