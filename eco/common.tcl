@@ -25,7 +25,6 @@ proc source_procs {file} {
 }
 source_procs [file join $flow_dir repair.tcl]
 source [file join $flow_dir diodes.tcl]
-set ::macro_diode_reach 75.0
 set ::split_count 0
 
 # Extract with the updated rules and read the parasitics

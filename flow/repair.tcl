@@ -2,10 +2,6 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] diodes.tcl]
-
-# After the routing stage, a diode that legalization left up to 75 um from its SRAM pin is kept: a later change adds a
-# diode only to an input that has none that near, so that the full rows round a macro's pins gain no further diodes.
-set ::macro_diode_reach 75.0
 load_stage 8_route.odb 1
 set block [ord::get_db_block]
 pad_replaced_cells
@@ -202,11 +198,11 @@ proc strengthen_macro_pins {round} {
 #
 # The resizer estimates the nets that it changes from their placement, which again undercounts those that run round
 # a macro: one round left 50 SRAM data inputs over their slew limit. So each round's routes are extracted once more,
-# and the repair goes on until the extracted design has no miss, for at most six rounds.
+# and the repair goes on until the extracted design has no miss, for at most three rounds.
 remove_fillers
 read_extracted 8_route
 set stage 8_route
-set max_rounds 6
+set max_rounds 3
 for {set round 1} {$round <= $max_rounds} {incr round} {
   if {[report_misses "round $round, before"] == 0 && $round > 1} {
     break
