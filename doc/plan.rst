@@ -254,6 +254,15 @@ Power grid
 
 The grid has Metal1 rails, 4 um TopMetal1 straps at a 75.6 um pitch, which are the block's supply pins, and 2 um Metal5 straps at a 20 um pitch over each macro that cross its upright Metal4 supply pins (VDD!, VDDARRAY! and VSS!). TopMetal2 stays with the chip. Over the logic the rails are fed from TopMetal1 through via stacks, since Metal5 straps there stopped the grid generator on channels it could not repair. The static drop limit of 3% per rail, fed from the TopMetal1 pins, is judged at sign-off.
 
+Antennas
+--------
+
+The kit's antenna rule is judged on the layout, where an SRAM's own wire from a pin to its gates adds to the metal over those gates; the limit is a cumulative ratio of 200. ``check_antennas`` judges a macro pin only from the figures in the macro's LEF, so a long route into an SRAM input whose driver joins it only on a higher metal can pass it and still break the rule in the GDS. Every SRAM input that logic drives therefore gets an ``sg13g2_antennanp`` on its net just outside the macro's 10 um halo, level with the pin (``flow/diodes.tcl``), unless a diode of the net already stands within 50 um of the pin or the net's driver within 25 um. Clock inputs are left to the tree, and inputs held by a tie cell are left out, since the tie's own diffusion stands beside them. The routing stage places the diodes after its repair on the global routes and legalizes them with the repair's cells, and each later routing of changed nets, in the frozen flow's repair and in every ECO stage, first gives a diode to each SRAM input that the change left without one, legalized with every other cell locked; a new diode that legalization puts beyond the reach and no nearer than the pin's diode is removed again.
+
+The diodes do not yet meet their aim on the frozen database (run record r28): the router may join a diode to the pin's net only through a higher metal than the net's long run, and the diodes fill row sites in the full channel between the leakage estimator's SRAMs, where the data inputs of the lower one then miss their slew limit.
+
+The own check ``scripts/antenna_gds.sh`` runs the kit's antenna deck on each database's GDS in a copy made at run time that counts a layer's metal against a gate unless a driver or diode of more than 0.16 um2 is joined to the gate by that layer or a lower one; the kit's deck counts such a diffusion at every layer once any metal joins it. The check fails on any item of the deck's rules.
+
 Size
 ----
 

@@ -173,6 +173,9 @@ Project scripts
    * - ``flow/views.sh`` (``make views``, for each database)
      - Every hand-off view is written and not empty, the abstract's pins, layers and obstructions match the layout, and the clock-to-output of every output arc falls from slow to typical to fast.
      - A missing final database, an abstract written with the whole box obstructed, a database with ``afe_sample[5]`` disconnected, whose pin then lacks its antenna area, and an abstract written by a scratch copy of ``flow/views.tcl`` that leaves the clock ports unmarked, whose ``axil_clk`` pin then reads USE SIGNAL.
+   * - ``scripts/antenna_gds.sh`` (``make antenna_frozen`` and the other databases; ``make antenna_selftest``)
+     - The kit's antenna deck on a database's GDS, with the macros' own metal and gates, in a copy made at run time that counts a layer's metal against a gate unless a driver or diode is joined to it by that layer or a lower one (specification, section Antennas). Any item fails, and so do a deck that the copy no longer matches, a tool error, a time-out and a report that cannot be read.
+     - ``make antenna_selftest`` (in ``make ci``): the kit's SRAM with a 0.26 x 200 um Metal2 wire and no driver on ``A_DIN[18]``, which fails on Metal2 at a ratio of 269.1, while the SRAM alone passes. A report path that klayout could not write failed the check with an unreadable report. The frozen GDS of commit b410724 fails on one net at 214.0 (run record r28).
    * - ``scripts/pin_table.py``
      - The AFE and gate-driver pins of a database (edge, order, layer, position) against the table in the integration notes, or two databases against each other.
      - A pin order with ``gate_start`` and ``gate_shift`` swapped.

@@ -336,3 +336,13 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 0
      - 558,950 frozen, 576,119 ECO, 543,184 area, 516,620 tree
      - 37,359 frozen, 38,410 ECO, 33,872 area, 33,944 tree
+   * - :doc:`r28_sram_diodes` (SRAM input diodes, GDS antenna check; r28a and r28b)
+     - b410724 (r28a), 7d05e19 (r28b, reverted), working build
+     - frozen database (r28a; its sign-off stopped in DRC after timing, 10 SRAM input slew misses at slow, GDS antenna check FAIL on one net at 214.0); frozen repair rounds (r28b, stopped in round 4)
+     - +0.126 (repair stage's last extraction, r28a)
+     -
+     - +0.053 (same)
+     -
+     -
+     -
+     - 37,932 frozen (r28a)
