@@ -257,11 +257,16 @@ The grid has Metal1 rails, 4 um TopMetal1 straps at a 75.6 um pitch, which are t
 Antennas
 --------
 
-The kit's antenna rule is judged on the layout, where an SRAM's own wire from a pin to its gates adds to the metal over those gates; the limit is a cumulative ratio of 200. ``check_antennas`` judges a macro pin only from the figures in the macro's LEF, so a long route into an SRAM input whose driver joins it only on a higher metal can pass it and still break the rule in the GDS. Every SRAM input that logic drives therefore gets an ``sg13g2_antennanp`` on its net just outside the macro's 10 um halo, level with the pin (``flow/diodes.tcl``), unless a diode of the net already stands within 50 um of the pin or the net's driver within 25 um. Clock inputs are left to the tree, and inputs held by a tie cell are left out, since the tie's own diffusion stands beside them. The routing stage places the diodes after its repair on the global routes and legalizes them with the repair's cells, and each later routing of changed nets, in the frozen flow's repair and in every ECO stage, first gives a diode to each SRAM input that the change left without one, legalized with every other cell locked; a new diode that legalization puts beyond the reach and no nearer than the pin's diode is removed again.
+The kit's antenna rule is judged on the layout, where an SRAM's own wire from a pin to its gates adds to the metal over those gates; the limit is a cumulative ratio of 200. ``check_antennas`` judges a macro pin without that wire, so a route into an SRAM input that it passes can still break the rule in the GDS. Every SRAM input that logic drives therefore gets an ``sg13g2_antennanp`` on its net just outside the macro's 10 um halo, level with the pin (``flow/diodes.tcl``), unless a diode of the net already stands within 50 um of the pin or the net's driver within 25 um. Clock inputs are left to the tree, and inputs held by a tie cell are left out, since the tie's own diffusion stands beside them. The routing stage places the diodes after its repair on the global routes and legalizes them with the repair's cells, and each later routing of changed nets, in the frozen flow's repair and in every ECO stage, first gives a diode to each SRAM input that the change left without one, legalized with every other cell locked; a new diode that legalization puts beyond the reach and no nearer than the pin's diode is removed again.
 
-The diodes do not yet meet their aim on the frozen database (run record r28): the router may join a diode to the pin's net only through a higher metal than the net's long run, and the diodes fill row sites in the full channel between the leakage estimator's SRAMs, where the data inputs of the lower one then miss their slew limit.
+``check_antennas`` counts, for each layer, the metal joined to a gate through that layer and those below, and counts a diode or driver only where those layers join it, as the kit's deck does in the stricter copy below; what it leaves out at an SRAM input is the macro's own wire, which takes up to 41% of the limit in the GDS. After each detailed routing, in the routing stage and in every later routing of changed nets, an SRAM input therefore counts as at risk when its cumulative ratio on a layer that no diode or driver protects comes within 90 of that layer's required ratio (``macro_antenna_risks`` in ``flow/diodes.tcl``). Such an input gets a further diode beside its pin, legalized with every other cell locked, and its net is routed again, for up to three rounds. On run r28a's frozen database that rule finds one input, the one that the GDS check fails (193.3 on Metal3 in ``check_antennas``, 214.0 in the GDS); the next highest is 61.7 (run record r29).
 
 The own check ``scripts/antenna_gds.sh`` runs the kit's antenna deck on each database's GDS in a copy made at run time that counts a layer's metal against a gate unless a driver or diode of more than 0.16 um2 is joined to the gate by that layer or a lower one; the kit's deck counts such a diffusion at every layer once any metal joins it. The check fails on any item of the deck's rules.
+
+Slow SRAM inputs
+----------------
+
+Each repair round on extraction, in the frozen flow and in every ECO stage, drives again each SRAM input over 0.45 ns of slew at the slow corner (three quarters of its 0.595 ns limit). The leakage estimator's data nets each drive two inputs of one SRAM about 413 um apart, from drivers on the far side of the macro; in run r28a such a net ran 2.4 mm round both macros of the pair. Where the driver stands more than 60 um from the net's SRAM inputs, a ``sg13g2_buf_8`` goes just outside the macro's halo at the middle of those inputs, takes them and their diodes as loads, and is legalized with every other cell locked; the long route then ends on the buffer's input, whose limit is the cell library's 2.5 ns. Otherwise a ``buf_16`` goes beside the driver. The channel between the estimator's SRAMs was 46% full of cells before routing and 56% with the diodes and repair buffers of run r28a (run record r29).
 
 Size
 ----
@@ -396,7 +401,7 @@ The tree builder balances the clock gates' tree against the ungated registers' t
 
 On estimated parasitics these settings give 1,037 tree buffers (831 ``buf_8``, 206 ``buf_4``), a register skew of 0.30 ns (0.47 ns for the released tree) and a mean ``core_clk`` arrival of 2.33 ns at the slow corner. At the workload's activity the clock network takes half of the released tree's power on that estimate (``make tree_power``: 3.58 mW against 7.11 mW at the slow corner). Sign-off's figure is therefore expected at about 4.6 mW, 50% below the area-recovered database, with the total about 4.5 mW lower. Extraction makes the branches whose wire runs round the macros later than their estimate, so the register skew is expected at about 0.6 ns at sign-off, under the released 0.73 ns. The trees hold twice the buffers of the least tree, because the builder branches its trunk in two at each level, but most of those lie behind clock gates, where the clock seldom runs.
 
-Setup and hold are then repaired on extracted parasitics in up to six rounds, as in the kit-update ECO. The first round repairs no hold, because the estimate shows hold misses that extraction does not. Later rounds repair hold with a margin of 0.06 ns, which the fast corner binds, and then give each endpoint with less than 0.16 ns of hold at the slow corner a ``buf_2`` in front of its pin, and each endpoint under sign-off's target at the fast or the typical corner, timed alone, another. A buffer in front of an SRAM pin goes just outside the macro edge that holds the pin, level with it, and each SRAM input that the hold buffers leave over 0.45 ns of slew on the estimate gets a ``buf_16`` beside its driver, as at the round's start. They also hold each macro lead within 0.40 to 0.80 ns. After the rounds, a step of its own removes the released hold buffers that the new tree leaves spare (subsection Hold buffers of the rebuilt tree). Only new and resized cells move, the changed nets are routed again, antennas are repaired, the rows are filled and the GDS is written. The frozen flow, the kit-update ECO and the area recovery are not changed.
+Setup and hold are then repaired on extracted parasitics in up to six rounds, as in the kit-update ECO. The first round repairs no hold, because the estimate shows hold misses that extraction does not. Later rounds repair hold with a margin of 0.06 ns, which the fast corner binds, and then give each endpoint with less than 0.16 ns of hold at the slow corner a ``buf_2`` in front of its pin, and each endpoint under sign-off's target at the fast or the typical corner, timed alone, another. A buffer in front of an SRAM pin goes just outside the macro edge that holds the pin, level with it, and each SRAM input that the hold buffers leave over 0.45 ns of slew on the estimate is driven again as at the round's start (section Slow SRAM inputs). They also hold each macro lead within 0.40 to 0.80 ns. After the rounds, a step of its own removes the released hold buffers that the new tree leaves spare (subsection Hold buffers of the rebuilt tree). Only new and resized cells move, the changed nets are routed again, antennas are repaired, the rows are filled and the GDS is written. The frozen flow, the kit-update ECO and the area recovery are not changed.
 
 Estimate against extraction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

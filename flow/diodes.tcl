@@ -96,8 +96,8 @@ proc macro_diode_pins {} {
   return $pins
 }
 
-# Add a diode beside each SRAM input that lacks one, placed unlegalized, and return the new instances
-proc add_macro_diodes {} {
+# Put a new diode beside an SRAM input, unlegalized, just outside the macro's halo and level with the pin
+proc add_pin_diode {inst net x y edge} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster sg13g2_antennanp]
@@ -105,6 +105,36 @@ proc add_macro_diodes {} {
   set height [$master getHeight]
   set halo [expr {round($::macro_diode_halo * $dbu)}]
   set core [$block getCoreArea]
+  set box [$inst getBBox]
+  switch $edge {
+    bottom {
+      set diode_x [expr {$x - $width / 2}]
+      set diode_y [expr {[$box yMin] - $halo - $height}]
+    }
+    top {
+      set diode_x [expr {$x - $width / 2}]
+      set diode_y [expr {[$box yMax] + $halo}]
+    }
+    left {
+      set diode_x [expr {[$box xMin] - $halo - $width}]
+      set diode_y [expr {$y - $height / 2}]
+    }
+    right {
+      set diode_x [expr {[$box xMax] + $halo}]
+      set diode_y [expr {$y - $height / 2}]
+    }
+  }
+  set diode_x [expr {min(max($diode_x, [$core xMin]), [$core xMax] - $width)}]
+  set diode_y [expr {min(max($diode_y, [$core yMin]), [$core yMax] - $height)}]
+  set diode [odb::dbInst_create $block $master [macro_diode_name]]
+  $diode setLocation $diode_x $diode_y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  return $diode
+}
+
+# Add a diode beside each SRAM input that lacks one, placed unlegalized, and return the new instances
+proc add_macro_diodes {} {
   set added {}
   set checked 0
   foreach pin [macro_diode_pins] {
@@ -114,36 +144,36 @@ proc add_macro_diodes {} {
       continue
     }
     set before [dict get [macro_pin_guard $net $x $y] diode]
-    set box [$inst getBBox]
-    switch $edge {
-      bottom {
-        set diode_x [expr {$x - $width / 2}]
-        set diode_y [expr {[$box yMin] - $halo - $height}]
-      }
-      top {
-        set diode_x [expr {$x - $width / 2}]
-        set diode_y [expr {[$box yMax] + $halo}]
-      }
-      left {
-        set diode_x [expr {[$box xMin] - $halo - $width}]
-        set diode_y [expr {$y - $height / 2}]
-      }
-      right {
-        set diode_x [expr {[$box xMax] + $halo}]
-        set diode_y [expr {$y - $height / 2}]
-      }
-    }
-    set diode_x [expr {min(max($diode_x, [$core xMin]), [$core xMax] - $width)}]
-    set diode_y [expr {min(max($diode_y, [$core yMin]), [$core yMax] - $height)}]
-    set diode [odb::dbInst_create $block $master [macro_diode_name]]
-    $diode setLocation $diode_x $diode_y
-    $diode setPlacementStatus PLACED
-    [$diode findITerm A] connect $net
+    set diode [add_pin_diode $inst $net $x $y $edge]
     lappend added $diode
     dict set ::macro_diode_targets [$diode getName] [list $x $y $before]
   }
   puts "diodes: $checked SRAM inputs driven by logic, [llength $added] new diodes"
   return $added
+}
+
+# Legalize new cells with every other cell locked, so that each takes the free site nearest to it, or with every cell
+# free where that finds no room
+proc legalize_alone {added} {
+  set new [dict create]
+  foreach inst $added {
+    dict set new [$inst getName] 1
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set failed [catch {detailed_placement} message]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {$failed} {
+    puts "legalization with locked neighbours failed ($message), placing with every cell free"
+    detailed_placement
+  }
 }
 
 # Report the SRAM inputs that no diode or driver protects, and the farthest diode of those that one does; return the
@@ -178,25 +208,7 @@ proc place_macro_diodes {label} {
   if {[llength $added] == 0} {
     return 0
   }
-  set new [dict create]
-  foreach diode $added {
-    dict set new [$diode getName] 1
-  }
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  set failed [catch {detailed_placement} message]
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  if {$failed} {
-    puts "diodes: legalization with locked neighbours failed ($message), placing with every cell free"
-    detailed_placement
-  }
+  legalize_alone $added
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set kept 0
   foreach diode $added {
@@ -214,4 +226,102 @@ proc place_macro_diodes {label} {
   puts "diodes: $kept of [llength $added] new diodes kept"
   report_macro_diodes $label
   return $kept
+}
+
+# The SRAM inputs whose routed metal leaves too little of the antenna limit for the macro's own wire
+#
+# check_antennas counts, for each layer, the metal joined to a gate through that layer and those below, and protects
+# it only with a diode or driver that those layers join; it is the same rule as the kit's deck with a diode counted
+# only from the metal that joins it. What it leaves out at an SRAM input is the macro's own wire from the pin to its
+# gates, which takes up to 41% of the limit of 200 in the GDS. So an SRAM input counts as at risk when its cumulative
+# ratio on a layer that no diode or driver protects comes within the allowance below of that layer's required ratio.
+# Returns a list of {ratio pin net layer required}, the worst layer of each pin.
+set ::macro_antenna_allowance 90.0
+
+proc macro_antenna_risks {} {
+  set nets [dict create]
+  foreach pin [macro_diode_pins] {
+    dict set nets [[lindex $pin 2] getName] 1
+  }
+  set worst [dict create]
+  foreach name [dict keys $nets] {
+    utl::redirectStringBegin
+    check_antennas -net $name -verbose
+    set text [utl::redirectStringEnd]
+    set pin ""
+    set macro 0
+    set layer ""
+    set ratio ""
+    set parsed 0
+    foreach line [split $text "\n"] {
+      if {[regexp {^\s*Pin:\s+(\S+)\s+\((\S+)\)} $line -> pin master]} {
+        set macro [[[ord::get_db] findMaster $master] isBlock]
+        continue
+      }
+      if {[regexp {^\s*Layer:\s+(\S+)} $line -> layer]} {
+        set ratio ""
+        continue
+      }
+      if {[regexp {Cumulative area ratio:\s+([0-9.]+)\s*$} $line -> value]} {
+        set ratio $value
+        continue
+      }
+      if {$macro && $ratio ne "" && [regexp {Required ratio:\s+([0-9.]+)\s+\(Cumulative area\)} $line -> required]} {
+        incr parsed
+        if {$required > 0 && $ratio + $::macro_antenna_allowance > $required} {
+          if {![dict exists $worst $pin] || $ratio > [lindex [dict get $worst $pin] 0]} {
+            dict set worst $pin [list $ratio $pin $name $layer $required]
+          }
+        }
+        set ratio ""
+      }
+    }
+    if {$parsed == 0} {
+      error "diodes: no cumulative ratio of an SRAM input read from check_antennas on $name"
+    }
+  }
+  return [dict values $worst]
+}
+
+# Give each SRAM input at risk a further diode beside its pin and route its net again, for up to three rounds; return
+# the count of inputs still at risk
+proc mend_macro_antennas {label drc_report} {
+  set block [ord::get_db_block]
+  for {set round 1} {1} {incr round} {
+    set risks [macro_antenna_risks]
+    foreach risk $risks {
+      lassign $risk ratio pin net layer required
+      puts [format "diodes: %s: %s on %s at risk, %.1f on %s without a diode or driver that this layer joins" \
+        $label $pin $net $ratio $layer]
+    }
+    puts "diodes: $label: [llength $risks] SRAM inputs at risk of the antenna rule, round $round"
+    if {[llength $risks] == 0 || $round > 3} {
+      return [llength $risks]
+    }
+    global_route -start_incremental
+    set added {}
+    set nets [dict create]
+    foreach pin [macro_diode_pins] {
+      lassign $pin inst term net x y edge
+      set name "[$inst getName]/[[$term getMTerm] getName]"
+      if {[lsearch -exact -index 1 $risks $name] >= 0} {
+        lappend added [add_pin_diode $inst $net $x $y $edge]
+        dict set nets [$net getName] $net
+      }
+    }
+    legalize_alone $added
+    dict for {name net} $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "diodes: $label: [llength $added] diodes added, [dict size $nets] nets to route again"
+    global_route -end_incremental
+    detailed_route -output_drc $drc_report -verbose 1
+    if {[check_antennas] > 0} {
+      repair_antennas sg13g2_antennanp -ratio_margin 20
+      detailed_route -output_drc $drc_report -verbose 1
+    }
+  }
 }

@@ -94,7 +94,8 @@ set ::split_count 0
 
 # Route again the nets whose pins changed or moved, then repair the antennas of the new routes
 #
-# An SRAM input that the changes left without a diode or driver beside it gets a diode first.
+# An SRAM input that the changes left without a diode or driver beside it gets a diode first, and one that the new
+# routes leave at risk of the antenna rule gets a further diode after.
 proc route_changed {before} {
   global build_dir
   set block [ord::get_db_block]
@@ -125,20 +126,115 @@ proc route_changed {before} {
       -output_drc $build_dir/reports/repair_drc.rpt \
       -verbose 1
   }
+  mend_macro_antennas repair $build_dir/reports/repair_drc.rpt
 }
 
 # Strengthen the drivers of the macro pins that extraction finds slow or heavily loaded
 #
-# A macro input over 0.45 ns of slew at the slow corner (three quarters of its 0.595 ns limit) gets a 16x buffer
-# beside its driver. Such nets often come from the far side of the macro and run round its end, and the resizer,
-# which estimates a changed net from its placement, takes them for repaired at a fraction of their extracted length.
-# A buffer beside the macro pin would not help, because the rows there are full and the placer moved such buffers
-# up to 400 um away. Resizing the driver in place stops the estimator (EST-0104). A macro output with more than 0.048 pF of load (three
-# quarters of 0.064 pF) gets a buffer just outside the macro edge that holds its pins.
+# A macro input over 0.35 ns of slew at its worst corner is driven again (the SRAMs' limit is 0.595 ns at the slow corner
+# and 0.38 ns at the fast one). Such
+# nets often come from the far side of the macro and run round its end, or round both macros of a pair where the
+# channel between them is crowded, and the resizer, which estimates a changed net from its placement, takes them for
+# repaired at a fraction of their extracted length. A buffer at the middle of a net's inputs did not serve: the router
+# took its own short net round the pair as well. So each group of the net's SRAM inputs that lies more than 60 um from
+# the driver gets an 8x buffer of its own just outside the macro's halo, beside the group, which takes the group's
+# inputs and their diodes as loads and is legalized with every other cell locked, so that it takes the free site nearest
+# to that place. The long route then ends on buffer inputs, whose limit is the cell library's. Where every group is
+# nearer, a 16x buffer is put beside the driver. Resizing the driver in place stops the estimator (EST-0104). A macro
+# output with more than 0.048 pF of load (three quarters of 0.064 pF) gets a buffer just outside the macro edge that
+# holds its pins.
+
+# The point just outside a macro's halo, level with one of its pins, in database units
+proc macro_pin_outside {inst term} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set out [expr {round(($::macro_diode_halo + 2.0) * $dbu)}]
+  set box [$inst getBBox]
+  lassign [$term getAvgXY] found x y
+  set gaps [dict create \
+    bottom [expr {$y - [$box yMin]}] top [expr {[$box yMax] - $y}] \
+    left [expr {$x - [$box xMin]}] right [expr {[$box xMax] - $x}]]
+  switch [lindex [lsort -stride 2 -index 1 -integer $gaps] 0] {
+    bottom {return [list $x [expr {[$box yMin] - $out}]]}
+    top {return [list $x [expr {[$box yMax] + $out}]]}
+    left {return [list [expr {[$box xMin] - $out}] $y]}
+    right {return [list [expr {[$box xMax] + $out}] $y]}
+  }
+}
+
+# Put a buffer beside each group of a net's SRAM inputs, with them and the net's diodes near them as its loads, and
+# return how many were put
+#
+# Inputs whose points outside the halo lie within 60 um of one another form a group, and its buffer goes at the middle
+# of those points. A group whose driver stands within 60 um of that middle gets none.
+proc buffer_near_macro_inputs {net driver name} {
+  set reach 60.0
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set groups {}
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {![[$inst getMaster] isBlock] || ![$term isInputSignal]} {
+      continue
+    }
+    set load [list "[$inst getName]/[[$term getMTerm] getName]" {*}[macro_pin_outside $inst $term]]
+    set joined -1
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      foreach member [lindex $groups $index] {
+        if {(abs([lindex $member 1] - [lindex $load 1]) + abs([lindex $member 2] - [lindex $load 2])) \
+          / double($dbu) <= $reach} {
+          set joined $index
+          break
+        }
+      }
+      if {$joined >= 0} {
+        break
+      }
+    }
+    if {$joined >= 0} {
+      lset groups $joined [concat [lindex $groups $joined] [list $load]]
+    } else {
+      lappend groups [list $load]
+    }
+  }
+  lassign [[lindex [lmap term [$driver getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0] getAvgXY] \
+    found driver_x driver_y
+  set diodes [lmap term [$net getITerms] {
+    expr {[string match sg13g2_antenna* [[[$term getInst] getMaster] getName]] ? $term : [continue]}}]
+  set put 0
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 2}]] / [llength $group]}]
+    set gap [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+    if {$gap <= $reach} {
+      continue
+    }
+    set loads [lmap member $group {lindex $member 0}]
+    foreach term $diodes {
+      lassign [$term getAvgXY] found diode_x diode_y
+      foreach member $group {
+        if {(abs($diode_x - [lindex $member 1]) + abs($diode_y - [lindex $member 2])) / double($dbu) \
+          <= $::macro_diode_reach} {
+          lappend loads "[[$term getInst] getName]/[[$term getMTerm] getName]"
+          break
+        }
+      }
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [get_nets -of_objects [sta::find_pin [lindex $loads 0]]]] \
+      -load_pins [lmap load $loads {get_full_name [sta::find_pin $load]}] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name ${name}_$put
+    puts [format "repair: %s_%d put beside %d loads of %s, %.0f um from its driver" $name $put [llength $loads] \
+      [$net getName] $gap]
+    incr put
+  }
+  return $put
+}
+
 proc strengthen_macro_pins {round} {
   set block [ord::get_db_block]
   set scene [sta::find_scene slow]
   set buffered 0
+  set near 0
+  set treated [dict create]
+  set treated_count 0
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
@@ -152,11 +248,12 @@ proc strengthen_macro_pins {round} {
       set sta_pin [sta::find_pin "[$inst getName]/[[$pin getMTerm] getName]"]
       set sta_net [get_nets -of_objects $sta_pin]
 
-      # Drive a slow input harder
+      # Drive a slow input from near its pins, or harder
       if {[$pin isInputSignal]} {
-        if {[get_property $sta_pin slew_max] <= 0.45} {
+        if {[get_property $sta_pin slew_max] <= 0.35 || [dict exists $treated [$net getName]]} {
           continue
         }
+        dict set treated [$net getName] 1
         set driver ""
         foreach other [$net getITerms] {
           if {[$other isOutputSignal]} {
@@ -164,6 +261,17 @@ proc strengthen_macro_pins {round} {
           }
         }
         if {$driver eq ""} {
+          continue
+        }
+        set macro_terms [lmap term [$net getITerms] {
+          expr {[[[$term getInst] getMaster] isBlock] && [$term isInputSignal] ? $term : [continue]}}]
+        set put [buffer_near_macro_inputs $net $driver macro_near_${round}_$treated_count]
+        incr treated_count
+        if {$put > 0} {
+          foreach term $macro_terms {
+            dict set treated [[$term getNet] getName] 1
+          }
+          incr near $put
           continue
         }
         if {[[$driver getMaster] getName] in {sg13g2_buf_16 sg13g2_inv_16}} {
@@ -191,18 +299,35 @@ proc strengthen_macro_pins {round} {
       }
     }
   }
-  puts "repair: $buffered buffers added for macro pins"
+  puts "repair: $buffered buffers added beside drivers and macro outputs, $near near SRAM inputs"
+  if {$near > 0} {
+    set placed [lmap inst [$block getInsts] {
+      expr {[string match *macro_near_${round}_* [$inst getName]] ? $inst : [continue]}}]
+    legalize_alone $placed
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    foreach inst $placed {
+      lassign [[$inst findITerm X] getAvgXY] found x y
+      set nearest Inf
+      foreach term [[[$inst findITerm X] getNet] getITerms] {
+        if {[[[$term getInst] getMaster] isBlock]} {
+          lassign [$term getAvgXY] found pin_x pin_y
+          set nearest [expr {min($nearest, (abs($pin_x - $x) + abs($pin_y - $y)) / double($dbu))}]
+        }
+      }
+      puts [format "repair: %s legalized %.1f um from its nearest SRAM input" [$inst getName] $nearest]
+    }
+  }
 }
 
 # Repair in rounds, each on the parasitics extracted from the routes of the one before
 #
 # The resizer estimates the nets that it changes from their placement, which again undercounts those that run round
 # a macro: one round left 50 SRAM data inputs over their slew limit. So each round's routes are extracted once more,
-# and the repair goes on until the extracted design has no miss, for at most three rounds.
+# and the repair goes on until the extracted design has no miss, for at most four rounds.
 remove_fillers
 read_extracted 8_route
 set stage 8_route
-set max_rounds 3
+set max_rounds 4
 for {set round 1} {$round <= $max_rounds} {incr round} {
   if {[report_misses "round $round, before"] == 0 && $round > 1} {
     break

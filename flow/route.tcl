@@ -69,6 +69,10 @@ while {[check_antennas] > 0} {
     -output_drc $build_dir/reports/route_drc.rpt \
     -verbose 1
 }
+
+# Give each SRAM input that the routes leave at risk of the antenna rule, once the macro's own wire is counted, a further
+# diode beside its pin, and route its net again
+mend_macro_antennas route $build_dir/reports/route_drc.rpt
 check_antennas -report_file $build_dir/reports/antenna.rpt
 
 # Fill the rows with plain fill cells only

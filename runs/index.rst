@@ -346,3 +346,13 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      -
      -
      - 37,932 frozen (r28a)
+   * - :doc:`r29_antenna_risk` (SRAM inputs at antenna risk, buffers beside slow SRAM inputs; r29a)
+     - uncommitted first version (r29a), working build
+     - frozen database (r29a; GDS antenna check PASS; its sign-off stopped in DRC after LVS, 3 SRAM input slew misses at slow, 3 at typical, 6 at fast)
+     - +0.147 (repair stage's last extraction, r29a)
+     -
+     - +0.053 (same)
+     -
+     -
+     -
+     - 37,369 frozen (r29a)

@@ -17,7 +17,7 @@ The stages up to the tree (synthesis to ``7_cts.odb``) were built in the working
 
 - Diodes: the routing stage found 640 SRAM inputs driven by logic and gave 470 of them a diode (the others had a diode or their driver near enough); after legalization with the repair's cells, 18 inputs had neither a diode within 50 um nor their driver within 25 um, and a second diode legalized with every other cell locked left 7, with their nearest diodes 50 to 70 um away. The repair rounds added 10 to 20 diodes each. The final database holds 530 SRAM input diodes and 42 more from ``repair_antennas``, and 37,932 placed cells.
 - GDS antenna check (``make checks_frozen``, 1,127 s on 4 threads): FAIL, one net. ``u_map_cache/u_ram_0.u_macro/A_DIN[28]`` (net ``u_map_cache/net10553``) reaches 214.0 from Metal3 on (Metal1 0.9, Metal2 29.2, Metal3 183.9). Its route comes down from the driver on Metal4 and runs 184 um along the channel on Metal3 to the pin; the diode, 21 um from the pin, joins that Metal3 run only through a 7 um Metal4 jog (from the final DEF), so at the Metal3 step neither it nor the driver joins the gate. The net of the reported fault, ``u_leakage/u_ram_0.u_macro/A_DIN[18]``, has no item.
-- Slew: the repair's rounds began with 35, 30 and 20 SRAM input slew and capacitance misses on extraction and ended with 11, all on ``u_leakage/u_ram_1.u_macro`` data inputs. Sign-off's timing of the database found 10 at the slow corner, the worst ``A_DIN[26]`` at 1.107 ns against 0.595 ns, 10 at typical and 11 at fast. That net (``u_leakage/net9426``) drives ``A_DIN[26]`` and ``A_DIN[10]``, 413 um apart, from a ``buf_16`` below the macro, so it runs round the macro's end; its extracted capacitance was 0.271 pF after routing and 0.514 pF after the repair rounds had routed it again (slow-corner SPEF of ``8_route`` and ``9_repair_4``). The diodes fill row sites in the channel between the leakage estimator's two SRAMs, where the rows were already full.
+- Slew: the repair's rounds began with 35, 30 and 20 SRAM input slew and capacitance misses on extraction and ended with 11, all on ``u_leakage/u_ram_1.u_macro`` data inputs. Sign-off's timing of the database found 10 at the slow corner, the worst ``A_DIN[26]`` at 1.107 ns against 0.595 ns, 10 at typical and 11 at fast. That net (``u_leakage/net9426``) drives ``A_DIN[26]`` and ``A_DIN[10]``, 413 um apart, from a ``buf_16`` below the macro, so it runs round the macro's end; its extracted capacitance was 0.271 pF after routing and 0.514 pF after the repair rounds had routed it again (slow-corner SPEF of ``8_route`` and ``9_repair_4``). The diodes stand in the channel between the leakage estimator's two SRAMs; run record r29 measured that channel's cells at 46% of its area before routing and 56% in this run's final database, so its rows were not full, and the net's length comes from its route, which ran round both macros of the pair.
 - Setup and hold on the repair's last extraction: +0.126 ns and +0.053 ns.
 - The kit-update repair of the ECO began its rounds with 13 slew misses on the same SRAM's inputs and had 13 at the start of its second round, when it was stopped.
 
@@ -39,4 +39,4 @@ What this leaves
 ----------------
 
 - The diodes as placed do not meet their aim on the frozen database: one net still breaks the antenna rule, and the SRAM pair of the leakage estimator loses its slew. Neither more repair rounds nor fewer added diodes mended the slew.
-- Two causes are seen, not mended: the router may join a diode through a higher metal than the net's long run, and the diodes take row sites in a channel whose rows were full. Why ``check_antennas`` passes ``A_DIN[28]`` was not looked into; the macro's LEF gives that pin a gate area of 0.20085 um2 and a partial Metal2 area of 3.9091 um2 (19.5 of ratio), and the GDS check reads 29.2 of Metal2 ratio on its gate. Diodes only on the nets that this check reports, mended stage by stage, were not tried.
+- Two causes are seen, not mended here (run record r29 takes both up): the router may join a diode through a higher metal than the net's long run, and the data nets of the lower SRAM of the pair run round the macros. Why ``check_antennas`` passes ``A_DIN[28]`` was not looked into here (run record r29 does); the macro's LEF gives that pin a gate area of 0.20085 um2 and a partial Metal2 area of 3.9091 um2 (19.5 of ratio), and the GDS check reads 29.2 of Metal2 ratio on its gate. Diodes only on the nets that this check reports, mended stage by stage, were not tried.

@@ -122,7 +122,7 @@ Open:
 
 - The SRAM input antennas (specification, section Antennas). Release 1.2.2's GDS breaks the rule on `u_leakage/u_ram_0.u_macro/A_DIN[18]` (222 on Metal4 against 200, on all four databases); this figure was not measured by the project's check, since release 1.2.2 was not rebuilt. On the current flow's frozen database (run record r28, commit b410724) that net passes, but:
   - `u_map_cache/u_ram_0.u_macro/A_DIN[28]` reaches 214.0 from Metal3 on (GDS antenna check FAIL): its diode, 21 um from the pin, joins the net's 184 um Metal3 run only through a Metal4 jog. The flow does not make the router join a diode below the layer of the run.
-  - 10 data inputs of `u_leakage/u_ram_1.u_macro` miss their slew limit at the slow corner (worst `A_DIN[26]`, 1.107 ns against 0.595 ns; 10 at typical, 11 at fast), so that frozen database fails sign-off. Those nets run round the macro from drivers below it, and the repair's reroutes doubled the worst one's capacitance; the diodes fill row sites in that SRAM pair's channel, where the rows were already full.
+  - 10 data inputs of `u_leakage/u_ram_1.u_macro` miss their slew limit at the slow corner (worst `A_DIN[26]`, 1.107 ns against 0.595 ns; 10 at typical, 11 at fast), so that frozen database fails sign-off. Those nets run round the macro from drivers below it, and the repair's reroutes doubled the worst one's capacitance. That pair's channel holds 56% of cells and its routes are crowded (run record r29).
   - A frozen repair of up to six rounds with fewer added diodes (run r28b) began its fourth round with 29 slew misses on that SRAM, against run r28a's 11 after three, and was stopped and reverted.
   - The ECO, area-recovered and rebuilt-tree databases have not been rebuilt with the diodes, no sign-off of the frozen database with diodes ran to its end (run r28a's was stopped in DRC, after its timing), and `make signoff` of the current commit has not been run.
 
