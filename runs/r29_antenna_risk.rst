@@ -39,4 +39,30 @@ The second version, in this record's commit
 Run r29b: the second version
 ----------------------------
 
-No figure of this version is recorded at this commit: its frozen database had not been built when the commit was made.
+The frozen repair of commit 272ac07 from run r29a's routed database (``8_route.odb``, whose inputs this commit does not change), then the final database, its sign-off and the project's checks (``make signoff_frozen checks_frozen``), and the ECO stages after it.
+
+- Repair rounds (slew and capacitance misses on extraction, every corner the repair loads):
+
+  ::
+
+     repair: round 1, before: setup 0.141 ns, hold 0.053 ns, 31 slew and 9 capacitance misses
+     repair: 63 buffers added beside drivers and macro outputs, 155 near SRAM inputs
+     repair: round 2, before: setup 0.148 ns, hold 0.044 ns, 14 slew and 1 capacitance misses
+     repair: 22 buffers added beside drivers and macro outputs, 22 near SRAM inputs
+     repair: round 3, before: setup 0.149 ns, hold 0.055 ns, 0 slew and 0 capacitance misses
+     repair: after making room, pass 1: setup 0.149 ns, hold 0.055 ns, 0 slew and 0 capacitance misses
+
+  Round 2's misses were on inputs that round 1 had not treated and had routed again (``u_leakage/u_ram_0`` data, ``u_leakage/u_ram_1`` ``A_ADDR[2]``, ``B_ADDR[2]``, the enables); round 2 treated them and round 3 began with none, so the fourth round was not used. The 177 buffers beside SRAM input groups were legalized 17.2 to 83.5 um from their nearest input (median 30.9 um). The rounds routed 915, 425 and 4 nets again; ``mend_macro_antennas`` found no SRAM input at risk after any of them.
+- Final database: 37,452 cells, 8 macros, 553 diodes (``final`` stage's count).
+- GDS antenna check of the frozen database: PASS, no item in 31 rules; the deck ran 950 s on 4 threads.
+- Sign-off of the frozen database (``make signoff_frozen``): SIGNOFF PASS, 29 sections passed (``electrical`` 19 of 19, with no slew, capacitance or fanout miss), DRC 4,417 s. Setup slack +0.149 ns and hold slack +0.055 ns (sign-off's figures in ``runs/signoff.csv``, row ``fpr_engine``), 564,694 um2 of cells, 19.395 mW at the workload.
+- Kit-update ECO on this frozen database (``make eco``): the ban step replaced every banned instance (1,336 added, 556 removed, 6,212 resized); the repair's first round began with 1 slew miss, put 9 buffers beside SRAM input groups and 8 beside drivers, found no SRAM input at risk after its routing, and its second round began with no miss (setup +0.240 ns, hold +0.023 ns on extraction). Final ECO database: 38,499 cells, 599 diodes. GDS antenna check of the ECO database: PASS, no item in 31 rules. Its sign-off was still running in DRC when this record was written; its result is not recorded here.
+- Area recovery on this ECO database (``make area_ties``): stopped with an error of its own placement check, ``u_map_cache/u_ram_1.u_macro_3854 lands 51.185 um from u_map_cache/u_ram_1.u_macro/A_BM[24], beyond the bound`` (the tie rule's 50 um). The area-recovered and rebuilt-tree databases were therefore not built on this layout, and no fix was tried.
+- Layout pictures: ``runs/layout_frozen.png`` and ``runs/layout_eco.png`` are this run's frozen and ECO databases.
+
+What this leaves
+----------------
+
+- The frozen database of this commit passes sign-off and the GDS antenna check, and so does the ECO database's GDS check; the reported net ``u_leakage/u_ram_0.u_macro/A_DIN[18]`` has no item on either.
+- The area recovery stops on one tie 1.185 um beyond its bound on this layout, so the area-recovered and rebuilt-tree databases, and ``make signoff`` as a whole, do not pass at this commit.
+- The allowance of 90 for an SRAM's own wire is taken from the statement that such wire takes up to 41% of the limit (82); it was compared with the GDS on one net only (20.7 there).

@@ -1,19 +1,19 @@
 name,figure,value
 fpr_engine,bench_row_cycles,524
 fpr_engine,bench_settle_ext_cycles,10
-fpr_engine,cell_area_um2,558950
+fpr_engine,cell_area_um2,564694
 fpr_engine,core_area_um2,2.92185e+06
 fpr_engine,die_area_um2,2.99799e+06
 fpr_engine,excepted_endpoints,1224
 fpr_engine,exceptions,8
-fpr_engine,hold_slack_ns,0.051589
+fpr_engine,hold_slack_ns,0.055392
 fpr_engine,max_delays_ns,66.04
 fpr_engine,period_ns,8.68
-fpr_engine,power_mw,19.3783
-fpr_engine,setup_slack_ns,0.043399
+fpr_engine,power_mw,19.3947
+fpr_engine,setup_slack_ns,0.14928
 fpr_engine,synth_cells,28560
 fpr_engine,timed_endpoints,15510
-fpr_engine,wire_length_um,2.04625e+06
+fpr_engine,wire_length_um,2.09734e+06
 fpr_engine_area,bench_row_cycles,524
 fpr_engine_area,bench_settle_ext_cycles,10
 fpr_engine_area,cell_area_um2,543184

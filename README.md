@@ -2,7 +2,7 @@
 
 `fpr_engine` is the TFT fingerprint-panel readout engine of a display-integrated sensor controller, in IHP SG13G2 at 115.2 MHz. It sequences the gate lines of a 512 x 768 active-matrix panel, starts the AFE's conversions and turns each row burst into a corrected row of 12-bit pixels at four samples a cycle: dark and per-column baseline subtraction, per-pixel gain and a causal leakage filter across neighbouring columns whose weights adapt by sign-error feedback against shielded reference columns. It holds eight SRAM macros and, in its rebuilt-tree database, about 33,700 placed cells in an L-shaped outline around the AFE's ADC bank.
 
-**Status: the current commit is not signed off. Release 1.2.2 (commit 15d39ef, run record r27) has SIGNOFF PASS on its frozen, ECO, area-recovered and rebuilt-tree databases, and every own check of that time passed, but its GDS breaks the kit's cumulative antenna rule on one SRAM input once the macro's own metal and gates are counted (`u_leakage/u_ram_0.u_macro/A_DIN[18]`, 222 on Metal4 against 200), which neither sign-off nor `check_antennas` sees. The current commit puts an antenna diode beside each SRAM input that logic drives and checks each database's GDS with the macros' own metal and gates (`scripts/antenna_gds.sh`). Its frozen database has not passed: see run record r28 and the open list. The ECO, area-recovered and rebuilt-tree databases have not been rebuilt with the diodes. Release 1.3 is not released.** Release 1.2.2 mends the control reset (specification, section Clocks and resets; interface, section Resets): its assertion reaches the core through a two-stage `core_clk` synchronizer, and the registers that the core reads clear at an `axil_clk` edge after it. The RTL changed at commit 9ef4c5a for the first time since its freeze, so the frozen database was laid out again with the same flow, outline, pins and pin order, and the ECO, area-recovered and rebuilt-tree databases were rebuilt on it. On the new layout three stages needed a fix, made before any of their databases was released: the kit-update repair now strengthens the slow drivers of paths that miss on extraction, the area recovery moves a tie whose load no tie with room reaches within 50 um next to that load (run record r25), and the clock-tree ECO puts a hold buffer in front of an SRAM pin beside that pin, not at the macro's origin, from where it drove round the macro (run record r27). Run r27 is one `make signoff` of commit 15d39ef in a fresh clone; its frozen, ECO and area-recovered DEFs are byte for byte those of run r25.
+**Status: the current commit is not signed off as a whole. Its frozen database has SIGNOFF PASS and passes the GDS antenna check with the macros' own metal and gates, and its ECO database passes that check (run record r29, run r29b, commit 272ac07 with this commit's documents); the ECO database's sign-off had not ended when this commit was made. Its area recovery stops on one tie 51.185 um from its load against the bound of 50 um, so the area-recovered and rebuilt-tree databases are not built on this layout and `make signoff` fails. Release 1.2.2 (commit 15d39ef, run record r27) has SIGNOFF PASS on its frozen, ECO, area-recovered and rebuilt-tree databases, but its GDS breaks the kit's cumulative antenna rule on one SRAM input once the macro's own metal and gates are counted (`u_leakage/u_ram_0.u_macro/A_DIN[18]`, 222 on Metal4 against 200), which neither sign-off nor `check_antennas` sees. The current flow puts a diode beside each SRAM input that logic drives, gives each input that its routes leave within 90 of the rule (the macro's own wire) a further diode and routes it again, and drives each slow SRAM input from a buffer beside it (specification, sections Antennas and Slow SRAM inputs). Release 1.3 is not released.** Release 1.2.2 mends the control reset (specification, section Clocks and resets; interface, section Resets): its assertion reaches the core through a two-stage `core_clk` synchronizer, and the registers that the core reads clear at an `axil_clk` edge after it. The RTL changed at commit 9ef4c5a for the first time since its freeze, so the frozen database was laid out again with the same flow, outline, pins and pin order, and the ECO, area-recovered and rebuilt-tree databases were rebuilt on it. On the new layout three stages needed a fix, made before any of their databases was released: the kit-update repair now strengthens the slow drivers of paths that miss on extraction, the area recovery moves a tie whose load no tie with room reaches within 50 um next to that load (run record r25), and the clock-tree ECO puts a hold buffer in front of an SRAM pin beside that pin, not at the macro's origin, from where it drove round the macro (run record r27). Run r27 is one `make signoff` of commit 15d39ef in a fresh clone; its frozen, ECO and area-recovered DEFs are byte for byte those of run r25.
 
 Release 1.3 adds two databases, the spare-cell base and the metal-only change of the register file's revision 1.3 on that base. Both were built at commit 7071f40 on release 1.2.1's rebuilt-tree database, before the control-reset change, where both had SIGNOFF PASS and met every target of their specification sections (run records r23 and r24, with the stages of commit 0b68537). Their stages and the metal change's RTL and testbench patches stay in the tree, outside `make signoff` and CI, and have not been run on release 1.2.2. `make metal_function` runs the patched testbench on the patched current RTL (the RTL patch is rebased onto the control-reset change).
 
@@ -15,13 +15,13 @@ Releases 1.0 (commit bd65375, run record r14), 1.1 (commit 2e8ac18, r16), 1.2 (c
 - The **spare-cell base** (`build/spare/final.odb`, release 1.3, built at commit 7071f40 on release 1.2.1's rebuilt tree) adds 44 spare groups to the rebuilt-tree database, for functional fixes in the metal layers alone (specification, section Spare cells): 660 spare cells (two-input gates, inverters, a mux, an AOI and an OAI, drive-2 buffers, scan flops with reset and an antenna diode in every group) and 220 ties, in free row sites clear of other nets' routed Metal1 and Via1, with every input tied low and every output open. No released cell moves, and only the tie nets are new wiring.
 - The **metal-change database** (`build/metal/final.odb`, release 1.3, built at commit 7071f40) carries revision 1.3 of the register file (interface, section Revision 1.3: STATUS.QUIET_WAIT and STATUS_IRQ.AFE_READY) on the spare base, mapped onto 31 spares and routed on Metal1 to Metal5 alone, with every cell, fill cell and TopMetal shape of the base kept. The RTL and testbench changes are patches in `eco/metal/` that make applies to copies.
 
-The layout of the rebuilt-tree database (the others are `runs/layout_area.png`, `runs/layout_eco.png`, `runs/layout_frozen.png` and, for the metal change in the working build, `runs/layout_metal.png`, in which the spare cells are too small to see):
+The layout of release 1.2.2's rebuilt-tree database (the others are `runs/layout_area.png`, `runs/layout_eco.png` and `runs/layout_frozen.png`, the last two the current commit's, from run r29b, and, for the metal change in the working build, `runs/layout_metal.png`, in which the spare cells are too small to see):
 
 ![Layout of the rebuilt-tree database](runs/layout.png)
 
 ## Targets and results
 
-The first four databases' figures come from run r27 (release 1.2.2, commit 15d39ef, one clean `make signoff`; the frozen, ECO and area-recovered databases are byte for byte those of run r25), not from the current commit, whose frozen database (run record r28) has the SRAM input diodes and fails sign-off on slew, in `runs/signoff.csv` (rows `fpr_engine`, `fpr_engine_eco`, `fpr_engine_area` and `fpr_engine_clock`), except where a row names another run. The spare base's and the metal change's columns are release 1.3's, built on release 1.2.1's layout, before the control-reset change, with the stages of commit 0b68537 (run records r23 and r24, rows `fpr_engine_spare` and `fpr_engine_metal`); they were not rebuilt on release 1.2.2 and are not comparable with the other columns cell for cell. The rebuilt-tree figures move from one clean rebuild to the next, because OpenROAD's router depends on the order in which the database stores its cells (run record r19): on release 1.2.1, two rebuilds from DEF-equal area-recovered databases ended within 1 ps of setup, 0.4 ps of fast-corner and 0.8 ps of typical-corner hold, and 12 ps of register skew of each other (run record r22). Each rebuild times its own final extraction at each corner alone and mends what misses the hold targets there, so read the hold and setup figures' last digit as good to about 3 ps, and the skew to about 0.02 ns. Testbench, coverage and mutant figures come from run r27's frozen sign-off; the RTL last changed at commit 9ef4c5a. Runs are recorded in [runs/](runs/index.rst).
+The first four databases' figures in the table come from run r27 (release 1.2.2, commit 15d39ef, one clean `make signoff`; the frozen, ECO and area-recovered databases are byte for byte those of run r25), not from the current commit, except where a row names another run. `runs/signoff.csv` holds the current commit's frozen sign-off in its `fpr_engine` rows (run r29b: setup +0.149 ns, hold +0.055 ns, 564,694 um2 of cells, 19.395 mW), and run r27's figures in the other rows. The spare base's and the metal change's columns are release 1.3's, built on release 1.2.1's layout, before the control-reset change, with the stages of commit 0b68537 (run records r23 and r24, rows `fpr_engine_spare` and `fpr_engine_metal`); they were not rebuilt on release 1.2.2 and are not comparable with the other columns cell for cell. The rebuilt-tree figures move from one clean rebuild to the next, because OpenROAD's router depends on the order in which the database stores its cells (run record r19): on release 1.2.1, two rebuilds from DEF-equal area-recovered databases ended within 1 ps of setup, 0.4 ps of fast-corner and 0.8 ps of typical-corner hold, and 12 ps of register skew of each other (run record r22). Each rebuild times its own final extraction at each corner alone and mends what misses the hold targets there, so read the hold and setup figures' last digit as good to about 3 ps, and the skew to about 0.02 ns. Testbench, coverage and mutant figures come from run r27's frozen sign-off; the RTL last changed at commit 9ef4c5a. Runs are recorded in [runs/](runs/index.rst).
 
 | Target | Limit | Frozen database | ECO database (updated kit) | Area-recovered database (updated kit) | Rebuilt-tree database (updated kit) | Spare base (updated kit; release 1.3, run r23 on release 1.2.1's layout) | Metal change (updated kit; release 1.3, run r24 on release 1.2.1's layout) |
 |---|---|---|---|---|---|---|---|
@@ -113,18 +113,17 @@ Closed:
 - Release 1.3's metal-only change of revision 1.3 (`make metal_eco`), built at commit 7071f40 in the working build and not rebuilt on release 1.2.2: the interface revision, the RTL and testbench patches applied by make to copies with a design description of their own, the netlist patch onto 31 spares by query with clock leaves, hold buffers and scan neighbours chosen by timing, routing on Metal1 to Metal5 only, the emptied ties accepted by name, and the metal database's own scan chains. SIGNOFF PASS, with equivalence against the patched RTL's synthesis, the patched testbench on the RTL and both netlists, coverage and mutants on the patched RTL, and the [frozen] keep list `ports, pins, pin_order, outline, base_layers` with `layers` TopVia1 and TopMetal1. Setup +0.580 ns at the slow corner and hold +0.163, +0.103 and +0.055 ns in both modes, against floors of +0.30 and +0.040 ns; every own check passed (run record r24).
 - The hand-off views of all four databases (`make views`): GDS, LEF with clock ports USE CLOCK and antenna areas, Liberty at three corners each written in a session of its own, netlist, SPEF, and SDC for the netlist and for the timing models; the pin table in the integration notes.
 - The project's own checks on all four databases (floorplan and frozen macros, lanes, cell count, hold area, clock tree with the macro leads, banned cells, pin table, tie rule, scan flush through every chain, the control reset's clear paths, worst paths) and on the RTL (four-state reset check, control-reset bench, control-reset paths), all run by `make signoff` and passing on release 1.2.2 (run record r27). The GDS antenna check came later and was not run on release 1.2.2.
-- The GDS antenna check (`scripts/antenna_gds.sh`, specification, section Antennas): the kit's antenna deck, in a copy written at run time, counts a layer's metal against a gate unless a driver or diode is joined to it by that layer or a lower one, on the GDS with the macros' own metal and gates. `make checks_frozen` and the changed databases' checks run it, and `make antenna_selftest` (in `make ci`) sees it pass on the kit's SRAM alone and fail on the SRAM with a 200 um Metal2 wire and no driver on one input (run record r28).
+- The GDS antenna check (`scripts/antenna_gds.sh`, specification, section Antennas): the kit's antenna deck, in a copy written at run time, counts a layer's metal against a gate unless a driver or diode is joined to it by that layer or a lower one, on the GDS with the macros' own metal and gates. `make checks_frozen` and the changed databases' checks run it, and it passes on the current commit's frozen and ECO databases (run r29b); and `make antenna_selftest` (in `make ci`) sees it pass on the kit's SRAM alone and fail on the SRAM with a 200 um Metal2 wire and no driver on one input (run record r28).
 - The control reset's assertion (specification, section Clocks and resets; interface, section Resets): the sequencer follows `axil_rst_n` through a two-stage `core_clk` synchronizer, from whose output it starts no frame, discards no row and issues no command, and the registers that the core reads clear from a control-domain register that samples that output, so they change only at an `axil_clk` edge after the core has stopped following them. A LOAD_WEIGHTS that waits when the reset comes still loads, from WEIGHT_INIT as it stands. Three checks of it, each seen to fail on the RTL before the mend: `make control_reset` (a directed bench that asserts the reset in each cycle from h to h + 6 around a frame start), `make reset_paths` (every `core_clk` register input that the assertion reaches with no `core_clk` register between) and `scripts/clear_paths.tcl` (the clear's paths through the cleared registers' clear arcs, timed at the slow and fast corners on each database). All three pass on the release (run record r25).
 - The interface document brought to the design: `afe_samples` changes in the cycle before a line's first strobe, a burst closes BURST_TIMEOUT + 1 cycles after `afe_convert`, and LOAD_WEIGHTS loads at the next `afe_convert` with WEIGHT_INIT as it stands then. Nine gaps closed: the gate-off count over a change of GATE_OFF_INTERVAL, a map error inside a frame and the STOP that waits for its end, the rows discarded at a frame start and at an abort, read-back of RW fields, the cycle from which the quiet wait counts, the cycle that raises the enables, a beat in the cycle of `afe_convert`, and START with STOP in one write.
 - The revision 1.3 testbench patch judges the burst timeout, the end of the quiet wait and AFE_READY's `irq` in one cycle, with a directed case of the 128th beat at the timeout's last cycle and the one after (run record r26).
 
 Open:
 
-- The SRAM input antennas (specification, section Antennas). Release 1.2.2's GDS breaks the rule on `u_leakage/u_ram_0.u_macro/A_DIN[18]` (222 on Metal4 against 200, on all four databases); this figure was not measured by the project's check, since release 1.2.2 was not rebuilt. On the current flow's frozen database (run record r28, commit b410724) that net passes, but:
-  - `u_map_cache/u_ram_0.u_macro/A_DIN[28]` reaches 214.0 from Metal3 on (GDS antenna check FAIL): its diode, 21 um from the pin, joins the net's 184 um Metal3 run only through a Metal4 jog. The flow does not make the router join a diode below the layer of the run.
-  - 10 data inputs of `u_leakage/u_ram_1.u_macro` miss their slew limit at the slow corner (worst `A_DIN[26]`, 1.107 ns against 0.595 ns; 10 at typical, 11 at fast), so that frozen database fails sign-off. Those nets run round the macro from drivers below it, and the repair's reroutes doubled the worst one's capacitance. That pair's channel holds 56% of cells and its routes are crowded (run record r29).
-  - A frozen repair of up to six rounds with fewer added diodes (run r28b) began its fourth round with 29 slew misses on that SRAM, against run r28a's 11 after three, and was stopped and reverted.
-  - The ECO, area-recovered and rebuilt-tree databases have not been rebuilt with the diodes, no sign-off of the frozen database with diodes ran to its end (run r28a's was stopped in DRC, after its timing), and `make signoff` of the current commit has not been run.
+- The SRAM input antennas (specification, sections Antennas and Slow SRAM inputs). Release 1.2.2's GDS breaks the rule on `u_leakage/u_ram_0.u_macro/A_DIN[18]` (222 on Metal4 against 200, on all four databases); this figure was not measured by the project's check, since release 1.2.2 was not rebuilt. The current flow mends it on the frozen and ECO databases (run r29b: GDS antenna check PASS on both, frozen SIGNOFF PASS), but:
+  - The area recovery stops on this layout: `u_map_cache/u_ram_1.u_macro_3854` lands 51.185 um from `u_map_cache/u_ram_1.u_macro/A_BM[24]`, beyond the tie rule's 50 um. No fix was tried; the area-recovered and rebuilt-tree databases are not built, and `make signoff` of the current commit fails.
+  - The ECO database's sign-off was running when this commit was made; its result is not recorded.
+  - The at-risk rule's allowance of 90 for an SRAM's own wire was compared with the GDS on one net only (20.7 there).
 
 - Release 1.3 has not been released. Its spare base and metal change were built on release 1.2.1's rebuilt tree, before the control-reset change, and have not been built on release 1.2.2; their stages and patches stay in the tree outside `make signoff` and CI. The patched testbench passes on the patched current RTL (`make metal_function`).
 - The control reset's directed bench (`make control_reset`) drives constant map and AFE data and asserts the reset 1 ns after a core edge only, so it covers one phase of the asynchronous assertion. It is a bench of its own, not a thirteenth run of the locked testbench, which holds twelve runs. At d = 1 it requires a frame, as the interface states (the reset reaches the core after the start); a design that started no frame there would fail it.
