@@ -480,7 +480,7 @@ Each database is handed over as GDS, LEF, Liberty, netlist, SPEF and SDC. ``make
      - Contents
      - Used for
    * - ``fpr_engine.gds``
-     - Copy of the database's layout. Release 1.2.2's layout breaks the kit's cumulative antenna rule on one SRAM input once the macro's own metal and gates are counted (``u_leakage/u_ram_0.u_macro/A_DIN[18]``, 222 on Metal4 against 200); the chip's antenna check with the macros' contents shows it. The current flow's frozen and ECO layouts pass that check and the frozen one has passed sign-off (run record r29), but no release holds them yet (specification, section Antennas).
+     - Copy of the database's layout. Release 1.2.2's layout breaks the kit's cumulative antenna rule on one SRAM input once the macro's own metal and gates are counted (``u_leakage/u_ram_0.u_macro/A_DIN[18]``, 222 on Metal4 against 200); the chip's antenna check with the macros' contents shows it. The current flow's frozen and ECO layouts pass that check and sign-off (run record r29), but no release holds them yet (specification, section Antennas).
      - DRC and LVS of the chip
    * - ``fpr_engine.lef``
      - Abstract with the die's bounding box, signal pins on Metal2 to Metal5 and the supply pins on TopMetal1. The L is obstructed from Metal1 to TopMetal1, and OVERLAP shapes give its outline. The notch and TopMetal2 are left to the chip. ``core_clk`` and ``axil_clk`` are ``USE CLOCK``. Every input carries the gate area and every output the diffusion area of the cell pins on its net, from the kit's cell LEF.

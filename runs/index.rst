@@ -358,7 +358,7 @@ Each row is one run of the flow that decided something. Slack is at the slow cor
      - 37,369 frozen (r29a)
    * - :doc:`r29_antenna_risk` (r29b: buffers beside SRAM input groups)
      - 272ac07, working build
-     - frozen database, SIGNOFF PASS, GDS antenna check PASS; ECO database built, GDS antenna check PASS; area recovery stopped by its tie bound (51.185 um)
+     - frozen database, SIGNOFF PASS, GDS antenna check PASS; ECO database SIGNOFF PASS, GDS antenna check PASS; area recovery stopped by its tie bound (51.185 um)
      - +0.149 (sign-off, frozen)
      -
      - +0.055 (sign-off, frozen)

@@ -56,13 +56,13 @@ The frozen repair of commit 272ac07 from run r29a's routed database (``8_route.o
 - Final database: 37,452 cells, 8 macros, 553 diodes (``final`` stage's count).
 - GDS antenna check of the frozen database: PASS, no item in 31 rules; the deck ran 950 s on 4 threads.
 - Sign-off of the frozen database (``make signoff_frozen``): SIGNOFF PASS, 29 sections passed (``electrical`` 19 of 19, with no slew, capacitance or fanout miss), DRC 4,417 s. Setup slack +0.149 ns and hold slack +0.055 ns (sign-off's figures in ``runs/signoff.csv``, row ``fpr_engine``), 564,694 um2 of cells, 19.395 mW at the workload.
-- Kit-update ECO on this frozen database (``make eco``): the ban step replaced every banned instance (1,336 added, 556 removed, 6,212 resized); the repair's first round began with 1 slew miss, put 9 buffers beside SRAM input groups and 8 beside drivers, found no SRAM input at risk after its routing, and its second round began with no miss (setup +0.240 ns, hold +0.023 ns on extraction). Final ECO database: 38,499 cells, 599 diodes. GDS antenna check of the ECO database: PASS, no item in 31 rules. Its sign-off was still running in DRC when this record was written; its result is not recorded here.
+- Kit-update ECO on this frozen database (``make eco``): the ban step replaced every banned instance (1,336 added, 556 removed, 6,212 resized); the repair's first round began with 1 slew miss, put 9 buffers beside SRAM input groups and 8 beside drivers, found no SRAM input at risk after its routing, and its second round began with no miss (setup +0.240 ns, hold +0.023 ns on extraction). Final ECO database: 38,499 cells, 599 diodes. GDS antenna check of the ECO database: PASS, no item in 31 rules. Its sign-off (``make signoff_eco``): SIGNOFF PASS, 30 sections passed, setup +0.209 ns and hold +0.023 ns, 581,970 um2 of cells, 19.831 mW (``runs/signoff.csv``, row ``fpr_engine_eco``).
 - Area recovery on this ECO database (``make area_ties``): stopped with an error of its own placement check, ``u_map_cache/u_ram_1.u_macro_3854 lands 51.185 um from u_map_cache/u_ram_1.u_macro/A_BM[24], beyond the bound`` (the tie rule's 50 um). The area-recovered and rebuilt-tree databases were therefore not built on this layout, and no fix was tried.
 - Layout pictures: ``runs/layout_frozen.png`` and ``runs/layout_eco.png`` are this run's frozen and ECO databases.
 
 What this leaves
 ----------------
 
-- The frozen database of this commit passes sign-off and the GDS antenna check, and so does the ECO database's GDS check; the reported net ``u_leakage/u_ram_0.u_macro/A_DIN[18]`` has no item on either.
+- The frozen and ECO databases of this commit pass sign-off and the GDS antenna check; the reported net ``u_leakage/u_ram_0.u_macro/A_DIN[18]`` has no item on either.
 - The area recovery stops on one tie 1.185 um beyond its bound on this layout, so the area-recovered and rebuilt-tree databases, and ``make signoff`` as a whole, do not pass at this commit.
 - The allowance of 90 for an SRAM's own wire is taken from the statement that such wire takes up to 41% of the limit (82); it was compared with the GDS on one net only (20.7 there).

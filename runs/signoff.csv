@@ -46,19 +46,19 @@ fpr_engine_clock,timed_endpoints,15510
 fpr_engine_clock,wire_length_um,2.04626e+06
 fpr_engine_eco,bench_row_cycles,524
 fpr_engine_eco,bench_settle_ext_cycles,10
-fpr_engine_eco,cell_area_um2,576119
+fpr_engine_eco,cell_area_um2,581972
 fpr_engine_eco,core_area_um2,2.92185e+06
 fpr_engine_eco,die_area_um2,2.99799e+06
 fpr_engine_eco,excepted_endpoints,1224
 fpr_engine_eco,exceptions,8
-fpr_engine_eco,hold_slack_ns,0.019542
+fpr_engine_eco,hold_slack_ns,0.023074
 fpr_engine_eco,max_delays_ns,66.04
 fpr_engine_eco,period_ns,8.68
-fpr_engine_eco,power_mw,19.7944
-fpr_engine_eco,setup_slack_ns,0.281916
+fpr_engine_eco,power_mw,19.8312
+fpr_engine_eco,setup_slack_ns,0.208498
 fpr_engine_eco,synth_cells,28560
 fpr_engine_eco,timed_endpoints,15510
-fpr_engine_eco,wire_length_um,2.05575e+06
+fpr_engine_eco,wire_length_um,2.10603e+06
 fpr_engine_metal,bench_row_cycles,524
 fpr_engine_metal,bench_settle_ext_cycles,10
 fpr_engine_metal,cell_area_um2,525071

@@ -2,7 +2,7 @@
 
 `fpr_engine` is the TFT fingerprint-panel readout engine of a display-integrated sensor controller, in IHP SG13G2 at 115.2 MHz. It sequences the gate lines of a 512 x 768 active-matrix panel, starts the AFE's conversions and turns each row burst into a corrected row of 12-bit pixels at four samples a cycle: dark and per-column baseline subtraction, per-pixel gain and a causal leakage filter across neighbouring columns whose weights adapt by sign-error feedback against shielded reference columns. It holds eight SRAM macros and, in its rebuilt-tree database, about 33,700 placed cells in an L-shaped outline around the AFE's ADC bank.
 
-**Status: the current commit is not signed off as a whole. Its frozen database has SIGNOFF PASS and passes the GDS antenna check with the macros' own metal and gates, and its ECO database passes that check (run record r29, run r29b, commit 272ac07 with this commit's documents); the ECO database's sign-off had not ended when this commit was made. Its area recovery stops on one tie 51.185 um from its load against the bound of 50 um, so the area-recovered and rebuilt-tree databases are not built on this layout and `make signoff` fails. Release 1.2.2 (commit 15d39ef, run record r27) has SIGNOFF PASS on its frozen, ECO, area-recovered and rebuilt-tree databases, but its GDS breaks the kit's cumulative antenna rule on one SRAM input once the macro's own metal and gates are counted (`u_leakage/u_ram_0.u_macro/A_DIN[18]`, 222 on Metal4 against 200), which neither sign-off nor `check_antennas` sees. The current flow puts a diode beside each SRAM input that logic drives, gives each input that its routes leave within 90 of the rule (the macro's own wire) a further diode and routes it again, and drives each slow SRAM input from a buffer beside it (specification, sections Antennas and Slow SRAM inputs). Release 1.3 is not released.** Release 1.2.2 mends the control reset (specification, section Clocks and resets; interface, section Resets): its assertion reaches the core through a two-stage `core_clk` synchronizer, and the registers that the core reads clear at an `axil_clk` edge after it. The RTL changed at commit 9ef4c5a for the first time since its freeze, so the frozen database was laid out again with the same flow, outline, pins and pin order, and the ECO, area-recovered and rebuilt-tree databases were rebuilt on it. On the new layout three stages needed a fix, made before any of their databases was released: the kit-update repair now strengthens the slow drivers of paths that miss on extraction, the area recovery moves a tie whose load no tie with room reaches within 50 um next to that load (run record r25), and the clock-tree ECO puts a hold buffer in front of an SRAM pin beside that pin, not at the macro's origin, from where it drove round the macro (run record r27). Run r27 is one `make signoff` of commit 15d39ef in a fresh clone; its frozen, ECO and area-recovered DEFs are byte for byte those of run r25.
+**Status: the current commit is not signed off as a whole. Its frozen database has SIGNOFF PASS and passes the GDS antenna check with the macros' own metal and gates, and so does its ECO database (run record r29, run r29b, commit 272ac07 with this commit's documents). Its area recovery stops on one tie 51.185 um from its load against the bound of 50 um, so the area-recovered and rebuilt-tree databases are not built on this layout and `make signoff` fails. Release 1.2.2 (commit 15d39ef, run record r27) has SIGNOFF PASS on its frozen, ECO, area-recovered and rebuilt-tree databases, but its GDS breaks the kit's cumulative antenna rule on one SRAM input once the macro's own metal and gates are counted (`u_leakage/u_ram_0.u_macro/A_DIN[18]`, 222 on Metal4 against 200), which neither sign-off nor `check_antennas` sees. The current flow puts a diode beside each SRAM input that logic drives, gives each input that its routes leave within 90 of the rule (the macro's own wire) a further diode and routes it again, and drives each slow SRAM input from a buffer beside it (specification, sections Antennas and Slow SRAM inputs). Release 1.3 is not released.** Release 1.2.2 mends the control reset (specification, section Clocks and resets; interface, section Resets): its assertion reaches the core through a two-stage `core_clk` synchronizer, and the registers that the core reads clear at an `axil_clk` edge after it. The RTL changed at commit 9ef4c5a for the first time since its freeze, so the frozen database was laid out again with the same flow, outline, pins and pin order, and the ECO, area-recovered and rebuilt-tree databases were rebuilt on it. On the new layout three stages needed a fix, made before any of their databases was released: the kit-update repair now strengthens the slow drivers of paths that miss on extraction, the area recovery moves a tie whose load no tie with room reaches within 50 um next to that load (run record r25), and the clock-tree ECO puts a hold buffer in front of an SRAM pin beside that pin, not at the macro's origin, from where it drove round the macro (run record r27). Run r27 is one `make signoff` of commit 15d39ef in a fresh clone; its frozen, ECO and area-recovered DEFs are byte for byte those of run r25.
 
 Release 1.3 adds two databases, the spare-cell base and the metal-only change of the register file's revision 1.3 on that base. Both were built at commit 7071f40 on release 1.2.1's rebuilt-tree database, before the control-reset change, where both had SIGNOFF PASS and met every target of their specification sections (run records r23 and r24, with the stages of commit 0b68537). Their stages and the metal change's RTL and testbench patches stay in the tree, outside `make signoff` and CI, and have not been run on release 1.2.2. `make metal_function` runs the patched testbench on the patched current RTL (the RTL patch is rebased onto the control-reset change).
 
@@ -21,7 +21,7 @@ The layout of release 1.2.2's rebuilt-tree database (the others are `runs/layout
 
 ## Targets and results
 
-The first four databases' figures in the table come from run r27 (release 1.2.2, commit 15d39ef, one clean `make signoff`; the frozen, ECO and area-recovered databases are byte for byte those of run r25), not from the current commit, except where a row names another run. `runs/signoff.csv` holds the current commit's frozen sign-off in its `fpr_engine` rows (run r29b: setup +0.149 ns, hold +0.055 ns, 564,694 um2 of cells, 19.395 mW), and run r27's figures in the other rows. The spare base's and the metal change's columns are release 1.3's, built on release 1.2.1's layout, before the control-reset change, with the stages of commit 0b68537 (run records r23 and r24, rows `fpr_engine_spare` and `fpr_engine_metal`); they were not rebuilt on release 1.2.2 and are not comparable with the other columns cell for cell. The rebuilt-tree figures move from one clean rebuild to the next, because OpenROAD's router depends on the order in which the database stores its cells (run record r19): on release 1.2.1, two rebuilds from DEF-equal area-recovered databases ended within 1 ps of setup, 0.4 ps of fast-corner and 0.8 ps of typical-corner hold, and 12 ps of register skew of each other (run record r22). Each rebuild times its own final extraction at each corner alone and mends what misses the hold targets there, so read the hold and setup figures' last digit as good to about 3 ps, and the skew to about 0.02 ns. Testbench, coverage and mutant figures come from run r27's frozen sign-off; the RTL last changed at commit 9ef4c5a. Runs are recorded in [runs/](runs/index.rst).
+The first four databases' figures in the table come from run r27 (release 1.2.2, commit 15d39ef, one clean `make signoff`; the frozen, ECO and area-recovered databases are byte for byte those of run r25), not from the current commit, except where a row names another run. `runs/signoff.csv` holds the current commit's frozen and ECO sign-offs in its `fpr_engine` and `fpr_engine_eco` rows (run r29b: setup +0.149 and +0.209 ns, hold +0.055 and +0.023 ns, 564,694 and 581,970 um2 of cells, 19.395 and 19.831 mW), and run r27's figures in the other rows. The spare base's and the metal change's columns are release 1.3's, built on release 1.2.1's layout, before the control-reset change, with the stages of commit 0b68537 (run records r23 and r24, rows `fpr_engine_spare` and `fpr_engine_metal`); they were not rebuilt on release 1.2.2 and are not comparable with the other columns cell for cell. The rebuilt-tree figures move from one clean rebuild to the next, because OpenROAD's router depends on the order in which the database stores its cells (run record r19): on release 1.2.1, two rebuilds from DEF-equal area-recovered databases ended within 1 ps of setup, 0.4 ps of fast-corner and 0.8 ps of typical-corner hold, and 12 ps of register skew of each other (run record r22). Each rebuild times its own final extraction at each corner alone and mends what misses the hold targets there, so read the hold and setup figures' last digit as good to about 3 ps, and the skew to about 0.02 ns. Testbench, coverage and mutant figures come from run r27's frozen sign-off; the RTL last changed at commit 9ef4c5a. Runs are recorded in [runs/](runs/index.rst).
 
 | Target | Limit | Frozen database | ECO database (updated kit) | Area-recovered database (updated kit) | Rebuilt-tree database (updated kit) | Spare base (updated kit; release 1.3, run r23 on release 1.2.1's layout) | Metal change (updated kit; release 1.3, run r24 on release 1.2.1's layout) |
 |---|---|---|---|---|---|---|---|
@@ -120,9 +120,8 @@ Closed:
 
 Open:
 
-- The SRAM input antennas (specification, sections Antennas and Slow SRAM inputs). Release 1.2.2's GDS breaks the rule on `u_leakage/u_ram_0.u_macro/A_DIN[18]` (222 on Metal4 against 200, on all four databases); this figure was not measured by the project's check, since release 1.2.2 was not rebuilt. The current flow mends it on the frozen and ECO databases (run r29b: GDS antenna check PASS on both, frozen SIGNOFF PASS), but:
+- The SRAM input antennas (specification, sections Antennas and Slow SRAM inputs). Release 1.2.2's GDS breaks the rule on `u_leakage/u_ram_0.u_macro/A_DIN[18]` (222 on Metal4 against 200, on all four databases); this figure was not measured by the project's check, since release 1.2.2 was not rebuilt. The current flow mends it on the frozen and ECO databases (run r29b: GDS antenna check PASS and SIGNOFF PASS on both), but:
   - The area recovery stops on this layout: `u_map_cache/u_ram_1.u_macro_3854` lands 51.185 um from `u_map_cache/u_ram_1.u_macro/A_BM[24]`, beyond the tie rule's 50 um. No fix was tried; the area-recovered and rebuilt-tree databases are not built, and `make signoff` of the current commit fails.
-  - The ECO database's sign-off was running when this commit was made; its result is not recorded.
   - The at-risk rule's allowance of 90 for an SRAM's own wire was compared with the GDS on one net only (20.7 there).
 
 - Release 1.3 has not been released. Its spare base and metal change were built on release 1.2.1's rebuilt tree, before the control-reset change, and have not been built on release 1.2.2; their stages and patches stay in the tree outside `make signoff` and CI. The patched testbench passes on the patched current RTL (`make metal_function`).
